@@ -1,0 +1,28 @@
+# Tirano-TKR partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeregfile_128x64 = 3.0

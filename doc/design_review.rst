@@ -1,0 +1,149 @@
+============================
+Tirano-TKR design review
+============================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each finding below gives its failing case, its
+severity, the fix now in the specification and the test or run that covers
+it. Testbench runs are named by their ``+test=`` value. A row is marked open
+while its test or run does not exist yet, and in place once it exists. Whether
+it passes is recorded with the runs.
+
+1 Findings
+==========
+
+The findings on the plan are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 25 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The unit is idle in run mode. A MODE write of load completes at edge t
+       while beat 0 of a token is accepted at the west port. The register block
+       sees a busy flag that is at least one cycle old, and ``act_ready`` can
+       fall at t+1 at the earliest, so two beats enter a unit in load mode.
+       Later tokens are framed two beats late, or every later write is refused.
+       A one-cycle path from ``reg_req`` to ``act_ready`` across about 530 um
+       would also need about 910 ps of the 889 ps period.
+     - serious
+     - Stop and start handshake. A stop takes effect at the west cluster two
+       cycles after its acknowledge and ends after the token in progress.
+       MODE, TOPK and LENGTH are written only while stopped. A start lowers
+       ``wfill_ready`` and drains the fill path before ``act_ready`` rises.
+     - test=stopstart (STOP in the cycle of a beat 0, beat in the first cycle
+       after START), test=registers (writes while running refused)
+     - in place
+   * - R2
+     - The clock gates' test enable was ``scan_en`` or ``test_mode``. In mode
+       ``shift`` (``test_mode`` = 1) every gate's test enable is held at 1, the
+       timer passes no clock edge through the gate, and about 3,800 gated flops
+       of each partition are left untimed and get no hold repair, while their
+       Q to SI hops have about 15 ps of hold slack at FF. In capture every gate
+       is forced open, so a stuck enable is never tested.
+     - serious
+     - The test enable of ``tkr_clock_gate`` is ``scan_en`` alone, and mode
+       ``shift`` leaves ``scan_en`` free.
+     - signoff timing in mode shift at both levels with no unclocked register,
+       and the scan shift simulation through every chain
+     - open
+   * - R3
+     - A 64-beat token is streaming and ``rst_n`` falls after beat 20. The
+       upstream unit is not reset and resumes with beat 24, which the unit
+       takes as beat 0. Every later token is shifted by 24 beats and the
+       outputs look normal.
+     - serious
+     - ``act_first`` on the west port. After a reset and START the west
+       cluster drops beats until one with ``act_first``, and a beat whose
+       ``act_first`` disagrees with the count sets the sticky framing error.
+     - test=reset_mid (reset in mid-token with the upstream model going on,
+       every later token checked exactly)
+     - in place
+   * - R4
+     - A north-row copy placed MX maps a pin at local y to Z - y. M4 pins need
+       Z = 24 mod 48 and M6 pins need Z = 32 mod 64, which no Z meets, so one
+       layer's edge pins are 8 nm off the top's tracks (24 nm to the next M6
+       track against a 32 nm spacing).
+     - serious
+     - Every copy is placed R0 with its origin on a 192 nm grid, and the north
+       row's channel edge faces a north channel along the die edge.
+     - CI floorplan check (eight R0 copies on the 192 nm grid), then a
+       top-level pin-access check and detailed route with the placed abstract
+     - open
+   * - R5
+     - k = 20 is accepted while idle. The merge then runs to edge 30, past the
+       selection at 27, and the gather ends at 53, past the limit of 52. A
+       length of 1,024 channels brings the next token's lists to the merge
+       while it is still busy.
+     - minor
+     - A k or length out of range, and an unmapped or unaligned address, are
+       answered with ``reg_error`` and change nothing.
+     - test=registers
+     - in place
+   * - R6
+     - The lists arrive at one entry per cycle with no back-pressure. If
+       ``u_part_0``'s list wins every compare against ``u_part_1``'s,
+       ``u_part_1``'s entries 0 to 7 must still be held at edge 16, and the
+       same holds at every merger input. The bare compare loops of the plan
+       had nowhere to keep them (3,136 to 6,272 flops).
+     - minor
+     - The top stores each list once (8 x 16 entries of 28 bits), and each
+       merger's loop is a compare, a pop and a head select.
+     - Top synthesis cell count against the estimate, and placed timing of
+       the merger loop at SS
+     - open
+   * - R7
+     - A fill to channel 24 runs from the entry point between columns 1 and 2
+       east to column 3, so the middle channel does not carry westbound nets
+       only. About 390 wires would then share about 437 M4 and M6 tracks in
+       12 um.
+     - minor
+     - The fill is a two-way tree. Every channel net is listed with its
+       direction and layer and held under 60% of the M4 and M6 tracks, and the
+       north row has its own channel.
+     - top global route with no overflow, with its congestion map in the run
+       record
+     - open
+
+2 Cases worked through the fixed design
+=======================================
+
+Two further cases on the fixed design are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 25 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - k = 4 with the four rows in distinct banks. The rows leave at about
+       edges 34 to 36 and the side tile at 41. A reset that takes effect at
+       edge 38 leaves the receiver with a row set and no side tile, so every
+       later token is paired with the previous token's rows.
+     - serious
+     - ``fp4_flush`` is high while the internal reset is asserted. The
+       receiver drops partial FP4 tokens and partial row sets on it and
+       restarts the pairing, and every token not fully output is lost.
+     - test=reset_mid
+     - in place
+   * - C2
+     - ``act_first`` arrives at count 20 of a 64-beat token. Without a rule
+       for this beat the unit mixes the two tokens, and a stop waits for a
+       token end that never comes.
+     - serious
+     - The broken token is padded with zero beats to its full length and the
+       west cluster goes to SYNC. A stop completes from either state, because
+       padding always ends the token.
+     - test=framing
+     - in place

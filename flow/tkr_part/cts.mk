@@ -1,0 +1,20 @@
+# ============================================================================
+# cts.mk
+# Clock tree and post-tree repair settings of tkr_part
+# ============================================================================
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(PART_DIR)/clock.tcl
+export POST_CTS_TCL           = $(PART_DIR)/clock_repair.tcl
+
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again against
+# the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is closed with margin at FF, since flat timing reads hold inside a
+# partition a few ps worse than the partition alone.
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 0
+
+# Clock pins of the SRAMs, which join the register tree after it is built
+export SRAM_CLOCK_PINS        = clk rclk wclk

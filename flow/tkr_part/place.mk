@@ -1,0 +1,15 @@
+# ============================================================================
+# place.mk
+# Placement and scan stitching settings of tkr_part
+# ============================================================================
+
+export PLACE_DENSITY         = 0.60
+export TNS_END_PERCENT       = 100
+
+# Two chains, stitched by location once the cells are placed
+export SCAN_IN_PINS          = scan_in[0] scan_in[1]
+export SCAN_OUT_PINS         = scan_out[0] scan_out[1]
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Supply connectivity of every cell, once the cells are on rows
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_supply.tcl

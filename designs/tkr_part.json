@@ -2,17 +2,18 @@
   "top": "tkr_part",
   "files": [
     "rtl/tkr_pkg.sv",
-    "rtl/tkr_clock_gate.sv",
-    "rtl/tkr_ring_ram.sv",
-    "rtl/tkr_weight_ram.sv",
-    "rtl/tkr_sorter.sv",
     "rtl/tkr_cand_list.sv",
     "rtl/tkr_cand_shadow.sv",
+    "rtl/tkr_clock_gate.sv",
+    "rtl/tkr_compare.sv",
+    "rtl/tkr_exponent_max.sv",
     "rtl/tkr_fp4_element.sv",
     "rtl/tkr_fp4_pack.sv",
-    "rtl/tkr_fp4_out.sv",
+    "rtl/tkr_part.sv",
     "rtl/tkr_readback.sv",
-    "rtl/tkr_part.sv"
+    "rtl/tkr_ring_ram.sv",
+    "rtl/tkr_sorter.sv",
+    "rtl/tkr_weight_ram.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,17 +31,18 @@
   "bench": {
     "top": "tkr_tb",
     "files": [
-      "rtl/tkr_sync.sv",
-      "rtl/tkr_reset.sv",
-      "rtl/tkr_west.sv",
-      "rtl/tkr_regs.sv",
       "rtl/tkr_fill.sv",
-      "rtl/tkr_merge_node.sv",
-      "rtl/tkr_merge.sv",
-      "rtl/tkr_side.sv",
+      "rtl/tkr_fp4_out.sv",
       "rtl/tkr_gather.sv",
-      "rtl/tkr_xbar.sv",
+      "rtl/tkr_merge.sv",
+      "rtl/tkr_merge_node.sv",
+      "rtl/tkr_regs.sv",
+      "rtl/tkr_reset.sv",
+      "rtl/tkr_side.sv",
+      "rtl/tkr_sync.sv",
       "rtl/tkr_top.sv",
+      "rtl/tkr_west.sv",
+      "rtl/tkr_xbar.sv",
       "tb/models/fakeregfile_128x64.sv",
       "tb/tkr_tb.sv"
     ],

@@ -1,0 +1,18 @@
+// ============================================================================
+// tkr_sync.sv
+// Two-flop synchronizer without reset
+// ============================================================================
+module tkr_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule

@@ -187,10 +187,11 @@ module tkr_regs (
       length    <= LENGTH_RESET;
     end else if (write_ok) begin
       case (dec_word_q)
-        WORD_MODE:   mode_load <= dec_value_q[0];
-        WORD_TOPK:   topk      <= dec_value_q[4:0];
-        WORD_LENGTH: length    <= dec_value_q;
-        default:     ;
+        WORD_CONTROL: mode_load <= mode_load & !dec_start_q;
+        WORD_MODE:    mode_load <= dec_value_q[0];
+        WORD_TOPK:    topk      <= dec_value_q[4:0];
+        WORD_LENGTH:  length    <= dec_value_q;
+        default:      ;
       endcase
     end
   end

@@ -7,7 +7,7 @@ PROJECT_DIR := $(CURDIR)
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all ci clean-part
+.PHONY: all ci ci-model ci-function clean-part
 all: part-place
 
 include flow/common/orfs.mk
@@ -17,7 +17,18 @@ include flow/tkr_part/part.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-part
+# The README's test command. Every step fails the run on its own failure.
+CI_OUT = $(PROJECT_DIR)/build/ci
+
+ci: ci-model ci-function ci-part part-early ci-top
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+# Bench, coverage of the specification's runs, and mutants at both levels
+ci-function:
+	signoff run signoff/tkr_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/tkr_top_function
+	signoff run signoff/tkr_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/tkr_part_function
 
 # ----------------------------------------------------------------------------
 # Cleaning

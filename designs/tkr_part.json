@@ -43,7 +43,6 @@
       "rtl/tkr_top.sv",
       "rtl/tkr_west.sv",
       "rtl/tkr_xbar.sv",
-      "tb/models/fakeregfile_128x64.sv",
       "tb/tkr_tb.sv"
     ],
     "inc": [],

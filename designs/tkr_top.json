@@ -43,7 +43,6 @@
   "bench": {
     "top": "tkr_tb",
     "files": [
-      "tb/models/fakeregfile_128x64.sv",
       "tb/tkr_tb.sv"
     ],
     "inc": [],

@@ -147,3 +147,46 @@ Two further cases on the fixed design are given in the following table.
        padding always ends the token.
      - test=framing
      - in place
+
+3 Findings from implementation
+==============================
+
+Two findings from the first synthesis and floorplan are given in the
+following table. Both change what the plan states, so they stand open until
+the design is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 25 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The partial bitonic sorter of the plan needs six compare-exchange
+       layers for the 4 best of 8 lanes, three a cycle in the two cycles
+       between the station and the survivor register. Mapped to the slow
+       corner, the first cycle arrived at 1,380 ps against 833 ps required.
+     - serious
+     - The survivors are picked by rank instead: all 28 lane pairs are
+       compared in the first cycle, and each lane's count of wins selects it in
+       the second. The outputs and edges are those of the plan. The
+       requirements name a bitonic sorter, so the change is listed as a
+       deviation.
+     - every testbench run (survivor rule of the reference model), partition
+       placement (r02)
+     - open
+   * - D2
+     - At a starting utilization of 53% the partition is 94.2 x 125.8 um,
+       because the macro row (50.2 um of SRAMs and three 14 um channels) sets
+       its width. Eight copies, the channels and the top column give a die of
+       about 439 x 276 um, 1.59:1 instead of near 1.4:1.
+     - minor
+     - Not fixed yet. A partition of about 86.5 x 134 um keeps 53% and gives
+       1.4:1, with 12 um macro channels whose rows are blocked, since rows
+       under 14 um get no tap.
+     - partition floorplan at the design freeze
+     - open

@@ -61,9 +61,11 @@ section 3.
 Each partition registers its 128-bit slice in its input station and writes it
 to the ring, a 128 x 128-bit store built from two ``fakeregfile_128x64`` side
 by side (``tkr_ring_ram``) and written at consecutive addresses modulo 128.
-A partial bitonic sorter keeps the SURVIVORS highest-ranked of the eight lanes
-of each beat, and the candidate list keeps the 16 highest-ranked survivors of
-the token in sorted order, entry 0 first. A token has at least 32 beats, so
+A rank sorter keeps the SURVIVORS highest-ranked of the eight lanes of each
+beat. It compares all 28 lane pairs in one cycle and selects each lane by its
+count of wins in the next, in place of the plan's partial bitonic network,
+which did not fit two cycles (design review, finding D1). The candidate list
+keeps the 16 highest-ranked survivors of the token in sorted order, entry 0 first. A token has at least 32 beats, so
 the list is always full. The list update is a one-cycle loop per beat. At the
 token's last beat the list is copied into one of two shadow lists, chosen by
 token parity, and streamed east one entry per cycle. An entry holds the BF16

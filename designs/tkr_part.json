@@ -52,7 +52,16 @@
     "seconds": 40,
     "instance": "dut.u_part_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=banks",
+      "+test=special",
+      "+test=registers",
+      "+test=stopstart",
+      "+test=fill",
+      "+test=reset_mid",
+      "+test=reset_min",
+      "+test=framing"
     ]
   },
   "spec": "doc/specification.rst",

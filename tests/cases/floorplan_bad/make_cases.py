@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# ==============================================================================
-# make_cases.py  Small top-level DEFs for the floorplan check
-# ==============================================================================
+# ============================================================================
+# make_cases.py
+# Small top-level DEFs for the floorplan check
+# ============================================================================
 """Write reference.def, which keeps every floorplan rule of the top, and one
 DEF for each breach next to it. The outline and copy places are those of the
 stand-in run (partition 88 x 135 um). cells.lef holds the few masters.

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# ==============================================================================
-# run.sh  The floorplan check against its bad cases
-# ==============================================================================
+# ============================================================================
+# run.sh
+# The floorplan check against its bad cases
+# ============================================================================
 # The reference must pass, and each bad case must fail with its own breach.
 set -u
 cd "$(dirname "$0")/../../.."

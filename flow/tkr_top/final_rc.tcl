@@ -1,0 +1,9 @@
+# ============================================================================
+# final_rc.tcl
+# Resistance of M8 and M9 for the drop analysis
+# ============================================================================
+# The platform gives M8 and M9 no resistance, which stops the flow's power
+# grid analysis (PSM-0021). Values are the extraction rules'.
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,100 @@
+# ============================================================================
+# setup.tcl
+# Floorplan and grid numbers of tkr_top
+# ============================================================================
+# Lengths in um. The scripts under scripts/ read the plain 'set NAME NUMBER'
+# lines of this file, so keep numbers on such lines.
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Partition copies go on a 192 nm grid, the common multiple of the M4 (48 nm)
+# and M6 (64 nm) track pitches, so R0 copies keep their edge pins on track.
+set origin_grid          0.192
+
+set west_strip           10.0
+set south_strip          4.0
+set column_channel       10.0
+set middle_channel       12.0
+set north_channel        12.0
+set top_column           22.0
+set top_growth           1.5
+set max_channel          12.0
+
+set core_inset           1.08
+set partition_halo       1.08
+set max_utilization      0.60
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_pitch           0.54
+set m5_width             0.12
+set m5_spacing           0.072
+set m5_pitch             5.4
+set m6_width             0.288
+set m6_spacing           0.096
+set m6_pitch             10.8
+set m6_partition_step    4
+set m7_width             0.544
+set m7_spacing           0.256
+set m7_pitch             10.8
+set m8_width             1.6
+set m8_spacing           2.4
+set m8_pitch             8.0
+set m9_width             1.6
+set m9_spacing           2.4
+set m9_pitch             8.0
+
+set bump_pitch           40.0
+set bump_pad             16.0
+set bump_margin          8.0
+set bump_points_per_strap 4
+
+# ----------------------------------------------------------------------------
+# Derived placement
+# ----------------------------------------------------------------------------
+# Computed from the partition abstract once a session has loaded it. Every
+# number below is in database units.
+
+proc grid_snap {length grid mode} {
+    set step [ord::microns_to_dbu $grid]
+    set units [expr {double([ord::microns_to_dbu $length]) / $step}]
+    return [expr {int([tcl::mathfunc::$mode $units]) * $step}]
+}
+
+set part_master [[ord::get_db] findMaster tkr_part]
+if {$part_master eq "NULL"} {
+    error "setup.tcl: no abstract of tkr_part is loaded"
+}
+set part_width  [$part_master getWidth]
+set part_height [$part_master getHeight]
+set part_um_width  [ord::dbu_to_microns $part_width]
+set part_um_height [ord::dbu_to_microns $part_height]
+
+set column_pitch [grid_snap [expr {$part_um_width + $column_channel}] $origin_grid round]
+set row_pitch    [grid_snap [expr {$part_um_height + $middle_channel}] $origin_grid floor]
+set first_column [grid_snap $west_strip $origin_grid round]
+set first_row    [grid_snap $south_strip $origin_grid round]
+
+set die_height [grid_snap [ord::dbu_to_microns [expr {$first_row + $row_pitch + $part_height}]] $origin_grid floor]
+set die_height [expr {$die_height + [grid_snap $north_channel $origin_grid floor]}]
+
+# Partition u_part_N stands in row N / 4 (0 south) and column N % 4 (0 west)
+for {set index 0} {$index < 8} {incr index} {
+    set part_x($index) [expr {$first_column + ($index % 4) * $column_pitch}]
+    set part_y($index) [expr {$first_row + ($index / 4) * $row_pitch}]
+}
+
+set east_column_x [expr {$part_x(3) + $part_width}]
+
+# The top column's width follows from the top's cells (floorplan.tcl), so
+# once the die exists its width is read back.
+set die [[ord::get_db_block] getDieArea]
+if {[$die dx] > 0} {
+    set die_width [$die dx]
+}
+set north_row_top [expr {$part_y(4) + $part_height}]
+set centre_channel_x [expr {($part_x(1) + $part_width + $part_x(2)) / 2}]

@@ -1,0 +1,130 @@
+# ============================================================================
+# top.mk
+# Make targets of the top level tkr_top
+# ============================================================================
+
+TOP_CONFIG   = $(PROJECT_DIR)/flow/tkr_top/config.mk
+TOP_WORK     = $(PROJECT_DIR)/build/top
+TOP_VARIANT  = base
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/tkr_top/$(TOP_VARIANT)
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/tkr_top/$(TOP_VARIANT)
+TOP_STAMPS   = $(TOP_WORK)/stamps/$(TOP_VARIANT)
+TOP_FLOW     = flow/tkr_top
+TOP_CORES   ?= 4
+TOP_CPUS    ?=
+ASAP7_LIBS   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# The partition flow publishes its abstract and timing views in PART_VIEWS.
+# Until it has, a stand-in at the planned outline is written under build/top.
+PART_VIEWS  ?= $(PROJECT_DIR)/build/part/views
+TOP_STANDIN  = $(TOP_WORK)/standin
+TOP_VIEWS    = $(if $(wildcard $(PART_VIEWS)/tkr_part.lef),$(PART_VIEWS),$(TOP_STANDIN))
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,tkr_part.lef tkr_part_slow.lib tkr_part_typ.lib tkr_part_fast.lib)
+
+TOP_RTL      = $(shell $(PYTHON) $(PROJECT_DIR)/$(TOP_FLOW)/top_files.py $(PROJECT_DIR)/rtl)
+TOP_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
+               $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT)) \
+               NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_VIEWS)
+TOP_STAGE    = $(call stage,$(TOP_STAMPS),$(1),$(2))
+
+.PHONY: top-standin top-synth top-floorplan top-gpl top-place top-report \
+        top-check top-check-bad top-channels top-pin-order top-bumps \
+        top-early ci-top clean-top
+
+# ----------------------------------------------------------------------------
+# Stand-in partition views
+# ----------------------------------------------------------------------------
+top-standin:
+	$(call TOP_STAGE,standin) \
+	    --input $(PROJECT_DIR)/rtl/tkr_part.sv $(TOP_FLOW)/standin_part.py \
+	    --output $(TOP_STANDIN)/tkr_part.lef -- \
+	    $(PYTHON) $(TOP_FLOW)/standin_part.py --rtl $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+	        --kit-libs $(ASAP7_LIBS)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+	                   $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeregfile_128x64.lib \
+	        --out $(TOP_STANDIN)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+top-synth: $(if $(wildcard $(PART_VIEWS)/tkr_part.lef),,top-standin)
+	$(call TOP_STAGE,synth) \
+	    --input $(TOP_RTL) constraints/tkr_top.sdc $(TOP_FLOW)/config.mk \
+	            $(TOP_FLOW)/top_files.py $(TOP_VIEW_FILES) \
+	    --setting "$(ASAP7_DONT_USE)" "$(TOP_VIEWS)" \
+	    --output $(TOP_RESULTS)/1_synth.odb -- \
+	    $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/common/report_synth.py $(TOP_REPORTS)/synth_stat.txt $(TOP_REPORTS)/synth_cells.txt
+	@cat $(TOP_REPORTS)/synth_cells.txt
+
+top-floorplan: top-synth
+	$(call TOP_STAGE,floorplan,synth) \
+	    --input $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl \
+	            $(TOP_FLOW)/east_pins.csv $(TOP_FLOW)/place_partitions.tcl $(TOP_FLOW)/pdn.tcl \
+	            $(COMMON_FLOW_SCRIPTS) \
+	    --output $(TOP_RESULTS)/2_floorplan.odb -- \
+	    $(TOP_ORFS) do-floorplan
+
+top-gpl: top-floorplan
+	$(call TOP_STAGE,gpl,floorplan) \
+	    --output $(TOP_RESULTS)/3_3_place_gp.odb -- \
+	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+top-place: top-gpl
+	$(call TOP_STAGE,place,gpl) \
+	    --input $(TOP_FLOW)/regions.tcl \
+	    --output $(TOP_RESULTS)/3_place.odb -- \
+	    $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(MAKE) --no-print-directory top-report
+
+# ----------------------------------------------------------------------------
+# Placed timing, cells and congestion
+# ----------------------------------------------------------------------------
+top-report:
+	$(call TOP_STAGE,report_place,place) \
+	    --input $(TOP_FLOW)/report_placed.tcl \
+	    --output $(TOP_REPORTS)/3_place_summary.txt -- \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(TOP_FLOW)/report_placed.tcl \
+	        RUN_LOG_NAME_STEM=3_place_summary
+	@sed -n '/GRT-0096/,/^Total/p' $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VARIANT)/3_place_summary.log \
+	    | grep -q Total || { echo "top-report: no congestion table in the log"; exit 1; }
+	@cat $(TOP_REPORTS)/3_place_summary.txt
+	@sed -n '/GRT-0096/,/^Total/p' $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VARIANT)/3_place_summary.log
+
+# ----------------------------------------------------------------------------
+# Floorplan rules, channels, pins and bumps
+# ----------------------------------------------------------------------------
+TOP_CHECK = openroad -python -exit -no_init scripts/check_floorplan.py --level top \
+            --config $(TOP_FLOW)/config.mk --setup $(TOP_FLOW)/setup.tcl
+
+top-check:
+	$(TOP_CHECK) --odb $(TOP_RESULTS)/3_place.odb
+
+# Each bad floorplan must fail the check
+top-check-bad:
+	bash tests/cases/floorplan_bad/run.sh
+
+top-channels:
+	openroad -python -exit -no_init scripts/channel_nets.py --odb $(TOP_RESULTS)/3_place.odb \
+	    --setup $(TOP_FLOW)/setup.tcl --out $(TOP_FLOW)/channel_nets.rst
+
+top-pin-order:
+	$(PYTHON) $(TOP_FLOW)/pin_order.py --out $(TOP_FLOW)/east_pins.csv
+
+top-bumps:
+	openroad -python -exit -no_init $(TOP_FLOW)/bumps.py --odb $(TOP_RESULTS)/2_floorplan.odb \
+	    --setup $(TOP_FLOW)/setup.tcl --toml signoff/tkr_top.toml
+
+# ----------------------------------------------------------------------------
+# Early sign-off and continuous integration
+# ----------------------------------------------------------------------------
+top-early:
+	signoff run signoff/tkr_top.toml --early $(TOP_RESULTS)/3_place.odb \
+	    -D part_views=$(TOP_VIEWS)
+
+ci-top: top-place top-check top-check-bad top-early
+
+clean-top:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_STAMPS)

@@ -27,18 +27,18 @@ and the commit that the run was made from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 64 channels a cycle | 64 | bench test=workload (RTL), 51c8628 |
-| First FP4 beat and side tile | fixed, at most 44 cycles | 41 for every token | bench, every run (RTL), 51c8628 |
-| Last gathered row | at most 52 cycles | 49 (all rows in one bank) | bench test=banks (RTL), 51c8628 |
+| Throughput | 64 channels a cycle | 64 | bench test=workload (RTL), r04, 9385852 |
+| First FP4 beat and side tile | fixed, at most 44 cycles | 41 for every token | bench, every run (RTL), r04, 9385852 |
+| Last gathered row | at most 52 cycles | 49 (all rows in one bank) | bench test=banks (RTL), r04, 9385852 |
 | Setup, partition (SS) | WNS >= 0 | +0.3 ps after the tree, estimated parasitics | r02, 5d78b62 |
 | Hold, partition (FF) | WNS >= 0 | +6.5 ps after the tree, estimated parasitics | r02, 5d78b62 |
-| Setup, top (SS) | WNS >= 0 | -302.8 ps placed, stand-in partition view | r03 |
+| Setup, top (SS) | WNS >= 0 | -626.2 ps placed, stand-in partition view | r03 |
 | Setup and hold, flat, both modes | met | not run | |
-| SLVT share | at most 28% a level | 16.5% partition (r02); 7.5% top (r03) | r02, r03 |
+| SLVT share | at most 28% a level | 16.5% partition (r02); 6.7% top (r03) | r02, r03 |
 | Clock skew across the hierarchy | at most 100 ps | not run | |
 | Static IR drop | at most 3% (1.0% + 2.0%) | not run | |
 | Partition cells | about 22,000 | 25,186 after the tree | r02 |
-| Top cells | about 17,000 | 38,143 placed | r03 |
+| Top cells | about 17,000 | 44,578 placed | r03 |
 
 ## Layout of the repository
 

@@ -61,7 +61,9 @@
       "+test=fill",
       "+test=reset_mid",
       "+test=reset_min",
-      "+test=framing"
+      "+test=framing",
+      "+test=bubbles +seed=2",
+      "+test=reconfig"
     ]
   },
   "spec": "doc/specification.rst",

@@ -174,8 +174,6 @@ module tkr_part
   logic                              fill_valid_q;
   logic [8:0]                        fill_addr_q;
   logic [ROW_WIDTH-1:0]              fill_data_q;
-  logic                              sel_clk;
-  logic                              fill_clk;
 
   always_ff @(posedge clk) begin
     cfg_beats_q <= cfg_beats;
@@ -193,45 +191,21 @@ module tkr_part
     end
   end
 
-  tkr_clock_gate u_sel_gate (
-    .clk       (clk),
-    .enable    (sel_valid),
-    .scan_en   (scan_en),
-    .gated_clk (sel_clk)
-  );
-
-  always_ff @(posedge sel_clk) begin
+  // The channel-edge inputs come from the top column, up to four partitions
+  // away, and leave too little of the period to drive a clock-gate enable,
+  // whose clock arrives well ahead of the flops it gates. Their data stations
+  // therefore load every cycle. Each is read only in the cycle after it is
+  // loaded, together with its registered valid, so no value needs holding.
+  always_ff @(posedge clk) begin
     sel_count_q <= sel_count;
+    fill_addr_q <= fill_addr;
+    fill_data_q <= fill_data;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_rd
-    logic                         rd_clk;
-    logic [ROW_ADDRESS_WIDTH-1:0] row_q;
-
-    tkr_clock_gate u_rd_gate (
-      .clk       (clk),
-      .enable    (rd_valid[b]),
-      .scan_en   (scan_en),
-      .gated_clk (rd_clk)
-    );
-
-    always_ff @(posedge rd_clk) begin
-      row_q <= rd_row[8*b +: 8];
+    always_ff @(posedge clk) begin
+      rd_row_q[b] <= rd_row[8*b +: 8];
     end
-
-    assign rd_row_q[b] = row_q;
-  end
-
-  tkr_clock_gate u_fill_gate (
-    .clk       (clk),
-    .enable    (fill_valid),
-    .scan_en   (scan_en),
-    .gated_clk (fill_clk)
-  );
-
-  always_ff @(posedge fill_clk) begin
-    fill_addr_q <= fill_addr;
-    fill_data_q <= fill_data;
   end
 
   // --------------------------------------------------------------------------

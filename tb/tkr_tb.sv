@@ -1412,1072 +1412,1085 @@ module tkr_tb;
   logic [15:0] made_value[64][64];
   bit          made_selected[64][64];
 
-  function automatic logic [26:0] rank_key(int beat, int channel);
-    logic [11:0] index;
+  // ---------------------------------------------------------------------------
+  // Scenarios
+  // ---------------------------------------------------------------------------
 
-    index = 12'(64 * beat + channel);
-    return {made_value[beat][channel][14:0], ~index};
-  endfunction
+  // The scenario steps are static methods, which Verilator compiles once. As
+  // module tasks they would be copied into every call, and the bench process
+  // would grow to over 100 MB of C++.
+  class scenario;
 
-  function automatic logic [15:0] made_background();
-    int draw;
+    // Bench-made tokens
 
-    draw = random_below(10);
-    if (draw < 5) begin
-      return 16'h0000;
-    end
-    if (draw < 7) begin
-      return 16'h8000;
-    end
-    return {random32() % 2 == 1, 8'h00, 7'(1 + random_below(127))};
-  endfunction
+    static function logic [26:0] rank_key(int beat, int channel);
+      logic [11:0] index;
 
-  function automatic logic [15:0] made_normal(int style, int base);
-    logic [7:0] exponent;
-    logic [6:0] mantissa;
+      index = 12'(64 * beat + channel);
+      return {made_value[beat][channel][14:0], ~index};
+    endfunction
 
-    case (style)
-      0: begin
-        exponent = 8'(1 + random_below(255));
-        mantissa = 7'(random32());
+    static function logic [15:0] made_background();
+      int draw;
+
+      draw = random_below(10);
+      if (draw < 5) begin
+        return 16'h0000;
       end
-      1: begin
-        exponent = 8'(base);
-        mantissa = {3'b101, 4'(random32())};
+      if (draw < 7) begin
+        return 16'h8000;
       end
-      2: begin
-        exponent = 8'(base + random_below(2));
-        mantissa = 7'(random32());
-      end
-      default: begin
-        exponent = 8'(base);
-        mantissa = 7'(base);
-      end
-    endcase
-    return {random32() % 2 == 1, exponent, mantissa};
-  endfunction
+      return {random32() % 2 == 1, 8'h00, 7'(1 + random_below(127))};
+    endfunction
 
-  // Normal values at random places, in one partition, in one lane, or as
-  // full beats of survivors in one partition
-  task automatic made_token(int beats, int k, int shape, int style, int partition);
-    int normals;
-    int placed;
-    int beat;
-    int channel;
-    int lane;
-    int per_beat[64][8];
-    int per_partition[8];
-    int base;
+    static function logic [15:0] made_normal(int style, int base);
+      logic [7:0] exponent;
+      logic [6:0] mantissa;
 
-    for (int b = 0; b < 64; b++) begin
-      for (int c = 0; c < 64; c++) begin
-        made_value[b][c] = b < beats ? made_background() : 16'h0000;
-        made_selected[b][c] = 1'b0;
+      case (style)
+        0: begin
+          exponent = 8'(1 + random_below(255));
+          mantissa = 7'(random32());
+        end
+        1: begin
+          exponent = 8'(base);
+          mantissa = {3'b101, 4'(random32())};
+        end
+        2: begin
+          exponent = 8'(base + random_below(2));
+          mantissa = 7'(random32());
+        end
+        default: begin
+          exponent = 8'(base);
+          mantissa = 7'(base);
+        end
+      endcase
+      return {random32() % 2 == 1, exponent, mantissa};
+    endfunction
+
+    // Normal values at random places, in one partition, in one lane, or as
+    // full beats of survivors in one partition
+    static task made_token(int beats, int k, int shape, int style, int partition);
+      int normals;
+      int placed;
+      int beat;
+      int channel;
+      int lane;
+      int per_beat[64][8];
+      int per_partition[8];
+      int base;
+
+      for (int b = 0; b < beats; b++) begin
+        for (int c = 0; c < 64; c++) begin
+          made_value[b][c] = made_background();
+          made_selected[b][c] = 1'b0;
+        end
+        for (int q = 0; q < 8; q++) begin
+          per_beat[b][q] = 0;
+        end
       end
       for (int q = 0; q < 8; q++) begin
-        per_beat[b][q] = 0;
+        per_partition[q] = 0;
       end
-    end
-    for (int q = 0; q < 8; q++) begin
-      per_partition[q] = 0;
-    end
 
-    normals = shape == 0 ? k - random_below(4) : k;
-    normals = normals < 1 ? 1 : normals;
-    base = 2 + random_below(250);
-    lane = random_below(8);
-    placed = 0;
-    beat = random_below(beats - 16);
-    while (placed < normals) begin
-      case (shape)
-        0: channel = random_below(64);
-        1: channel = 8 * partition + random_below(8);
-        2: channel = 8 * partition + lane;
-        default: channel = 8 * partition + random_below(8);
-      endcase
-      if (shape != 3) begin
-        beat = random_below(beats);
-      end else if (per_beat[beat][partition] == SURVIVORS) begin
-        beat++;
-      end
-      if (made_value[beat][channel][14:7] == 8'h00 && per_beat[beat][channel / 8] < SURVIVORS
-          && per_partition[channel / 8] < 16) begin
-        made_value[beat][channel] = made_normal(style, base);
-        per_beat[beat][channel / 8]++;
-        per_partition[channel / 8]++;
-        placed++;
-      end
-    end
-  endtask
-
-  // Survivors of each beat, then each partition's 16, then the k best
-  task automatic made_selection(int beats, int k, output int slots[16]);
-    logic [26:0] list_key[8][16];
-    int          list_beat[8][16];
-    int          list_channel[8][16];
-    logic [26:0] pool_key[256];
-    int          pool_beat[256];
-    int          pool_channel[256];
-    bit          taken[256];
-    int          pool_size;
-    int          best;
-    int          head[8];
-
-    for (int p = 0; p < 8; p++) begin
-      pool_size = 0;
-      for (int b = 0; b < beats; b++) begin
-        for (int l = 0; l < 8; l++) begin
-          taken[l] = 1'b0;
+      normals = shape == 0 ? k - random_below(4) : k;
+      normals = normals < 1 ? 1 : normals;
+      base = 2 + random_below(250);
+      lane = random_below(8);
+      placed = 0;
+      beat = random_below(beats - 16);
+      while (placed < normals) begin
+        case (shape)
+          0: channel = random_below(64);
+          1: channel = 8 * partition + random_below(8);
+          2: channel = 8 * partition + lane;
+          default: channel = 8 * partition + random_below(8);
+        endcase
+        if (shape != 3) begin
+          beat = random_below(beats);
+        end else if (per_beat[beat][partition] == SURVIVORS) begin
+          beat++;
         end
-        for (int s = 0; s < SURVIVORS; s++) begin
-          best = -1;
+        if (made_value[beat][channel][14:7] == 8'h00 && per_beat[beat][channel / 8] < SURVIVORS
+            && per_partition[channel / 8] < 16) begin
+          made_value[beat][channel] = made_normal(style, base);
+          per_beat[beat][channel / 8]++;
+          per_partition[channel / 8]++;
+          placed++;
+        end
+      end
+    endtask
+
+    // Survivors of each beat, then each partition's 16, then the k best
+    static task made_selection(int beats, int k, output int slots[16]);
+      logic [26:0] list_key[8][16];
+      int          list_beat[8][16];
+      int          list_channel[8][16];
+      logic [26:0] pool_key[256];
+      int          pool_beat[256];
+      int          pool_channel[256];
+      bit          taken[256];
+      int          pool_size;
+      int          best;
+      int          head[8];
+
+      for (int p = 0; p < 8; p++) begin
+        pool_size = 0;
+        for (int b = 0; b < beats; b++) begin
           for (int l = 0; l < 8; l++) begin
-            if (!taken[l] && (best < 0 || rank_key(b, 8 * p + l) > rank_key(b, 8 * p + best))) begin
-              best = l;
+            taken[l] = 1'b0;
+          end
+          for (int s = 0; s < SURVIVORS; s++) begin
+            best = -1;
+            for (int l = 0; l < 8; l++) begin
+              if (!taken[l] && (best < 0 || rank_key(b, 8 * p + l) > rank_key(b, 8 * p + best))) begin
+                best = l;
+              end
+            end
+            taken[best] = 1'b1;
+            pool_key[pool_size] = rank_key(b, 8 * p + best);
+            pool_beat[pool_size] = b;
+            pool_channel[pool_size] = 8 * p + best;
+            pool_size++;
+          end
+        end
+        for (int i = 0; i < pool_size; i++) begin
+          taken[i] = 1'b0;
+        end
+        for (int j = 0; j < 16; j++) begin
+          best = -1;
+          for (int i = 0; i < pool_size; i++) begin
+            if (!taken[i] && (best < 0 || pool_key[i] > pool_key[best])) begin
+              best = i;
             end
           end
           taken[best] = 1'b1;
-          pool_key[pool_size] = rank_key(b, 8 * p + best);
-          pool_beat[pool_size] = b;
-          pool_channel[pool_size] = 8 * p + best;
-          pool_size++;
+          list_key[p][j] = pool_key[best];
+          list_beat[p][j] = pool_beat[best];
+          list_channel[p][j] = pool_channel[best];
         end
+        head[p] = 0;
       end
-      for (int i = 0; i < pool_size; i++) begin
-        taken[i] = 1'b0;
-      end
-      for (int j = 0; j < 16; j++) begin
+
+      for (int slot = 0; slot < k; slot++) begin
         best = -1;
-        for (int i = 0; i < pool_size; i++) begin
-          if (!taken[i] && (best < 0 || pool_key[i] > pool_key[best])) begin
-            best = i;
+        for (int p = 0; p < 8; p++) begin
+          if (head[p] < 16 && (best < 0 || list_key[p][head[p]] > list_key[best][head[best]])) begin
+            best = p;
           end
         end
-        taken[best] = 1'b1;
-        list_key[p][j] = pool_key[best];
-        list_beat[p][j] = pool_beat[best];
-        list_channel[p][j] = pool_channel[best];
+        made_selected[list_beat[best][head[best]]][list_channel[best][head[best]]] = 1'b1;
+        slots[slot] = 64 * list_beat[best][head[best]] + list_channel[best][head[best]];
+        head[best]++;
       end
-      head[p] = 0;
-    end
+    endtask
 
-    for (int slot = 0; slot < k; slot++) begin
-      best = -1;
-      for (int p = 0; p < 8; p++) begin
-        if (head[p] < 16 && (best < 0 || list_key[p][head[p]] > list_key[best][head[best]])) begin
-          best = p;
+    // A case built here in place of a case folder
+    static task make_case(int k, int length, int tokens);
+      int beats;
+      int slots[16];
+      int line;
+      logic [255:0] codes;
+      logic [455:0] side;
+
+      case_name = $sformatf("made_k%0d_l%0d", k, length);
+      case_k = k;
+      case_length = length;
+      case_beats = length / 64;
+      token_count = tokens;
+      stream_count = tokens * case_beats;
+      beats = case_beats;
+      for (int i = 0; i < STREAM_LINES; i++) begin
+        token_of_start[i] = -1;
+      end
+      for (int i = 0; i < WEIGHT_ROWS; i++) begin
+        file_weights[i] = random_row();
+      end
+
+      for (int n = 0; n < tokens; n++) begin
+        made_token(beats, k, n % 4, (n + n / 4) % 4, (n / 4) % 8);
+        made_selection(beats, k, slots);
+        tokens_mem[n] = {16'(n * beats), 16'(n * beats + beats - 1)};
+        token_of_start[n * beats] = n;
+
+        side = '0;
+        side[455:448] = 8'(k);
+        for (int slot = 0; slot < k; slot++) begin
+          side[192 + 16 * slot +: 16] = made_value[slots[slot] / 64][slots[slot] % 64];
+          side[12 * slot +: 12] = 12'(slots[slot]);
+        end
+        side_mem[n] = side;
+
+        for (int b = 0; b < beats; b++) begin
+          line = n * beats + b;
+          codes = '0;
+          for (int c = 0; c < 64; c++) begin
+            stream_mem[line][16 * c +: 16] = made_value[b][c];
+            codes[4 * c + 3] = !made_selected[b][c] && made_value[b][c][15];
+          end
+          stream_mem[line][1027:1024] = {3'b000, b == 0};
+          fp4_mem[line] = {4'(b == beats - 1), 64'd0, codes};
         end
       end
-      made_selected[list_beat[best][head[best]]][list_channel[best][head[best]]] = 1'b1;
-      slots[slot] = 64 * list_beat[best][head[best]] + list_channel[best][head[best]];
-      head[best]++;
-    end
-  endtask
+    endtask
 
-  // A case built here in place of a case folder
-  task automatic make_case(int k, int length, int tokens);
-    int beats;
-    int slots[16];
-    int line;
-    logic [255:0] codes;
-    logic [455:0] side;
+    // ---------------------------------------------------------------------------
+    // Scenario steps
+    // ---------------------------------------------------------------------------
 
-    case_name = $sformatf("made_k%0d_l%0d", k, length);
-    case_k = k;
-    case_length = length;
-    case_beats = length / 64;
-    token_count = tokens;
-    stream_count = tokens * case_beats;
-    beats = case_beats;
-    for (int i = 0; i < STREAM_LINES; i++) begin
-      token_of_start[i] = -1;
-    end
-    for (int i = 0; i < WEIGHT_ROWS; i++) begin
-      file_weights[i] = random_row();
-    end
+    // A step runs a quarter cycle after the edge, once the monitor is done.
+    static task tick();
+      @(posedge clk);
+      #(period_ns / 4.0);
+    endtask
 
-    for (int n = 0; n < tokens; n++) begin
-      made_token(beats, k, n % 4, (n + n / 4) % 4, (n / 4) % 8);
-      made_selection(beats, k, slots);
-      tokens_mem[n] = {16'(n * beats), 16'(n * beats + beats - 1)};
-      token_of_start[n * beats] = n;
+    static task wait_cycles(int count);
+      repeat (count) tick();
+    endtask
 
-      side = '0;
-      side[455:448] = 8'(k);
-      for (int slot = 0; slot < k; slot++) begin
-        side[192 + 16 * slot +: 16] = made_value[slots[slot] / 64][slots[slot] % 64];
-        side[12 * slot +: 12] = 12'(slots[slot]);
+    static task require(bit condition, string message);
+      if (!condition) begin
+        fail({"test sequence: ", message});
       end
-      side_mem[n] = side;
-
-      for (int b = 0; b < beats; b++) begin
-        line = n * beats + b;
-        codes = '0;
-        for (int c = 0; c < 64; c++) begin
-          stream_mem[line][16 * c +: 16] = made_value[b][c];
-          codes[4 * c + 3] = !made_selected[b][c] && made_value[b][c][15];
-        end
-        stream_mem[line][1027:1024] = {3'b000, b == 0};
-        fp4_mem[line] = {4'(b == beats - 1), 64'd0, codes};
-      end
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Scenario steps
-  // ---------------------------------------------------------------------------
-
-  // A step runs a quarter cycle after the edge, once the monitor is done.
-  task automatic tick();
-    @(posedge clk);
-    #(period_ns / 4.0);
-  endtask
-
-  task automatic wait_cycles(int count);
-    repeat (count) tick();
-  endtask
-
-  task automatic require(bit condition, string message);
-    if (!condition) begin
-      fail({"test sequence: ", message});
-    end
-  endtask
-
-  task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] value,
-                            output logic [31:0] rdata, output bit error);
-    host_write = write;
-    host_addr = addr;
-    host_wdata = value;
-    host_done = 1'b0;
-    host_pending = 1'b1;
-    while (!host_done) begin
-      tick();
-    end
-    rdata = host_rdata;
-    error = host_error;
-  endtask
-
-  task automatic write_register(logic [7:0] addr, logic [31:0] value, bit expect_error = 1'b0);
-    logic [31:0] rdata;
-    bit error;
-
-    reg_access(1'b1, addr, value, rdata, error);
-    if (error != expect_error) begin
-      fail($sformatf("write %h to address %h: reg_error expected %0d, seen %0d", value, addr, expect_error, error));
-    end
-  endtask
-
-  task automatic read_register(logic [7:0] addr, output logic [31:0] rdata);
-    bit error;
-
-    reg_access(1'b0, addr, 32'd0, rdata, error);
-  endtask
-
-  task automatic expect_register(logic [7:0] addr, logic [31:0] expected);
-    logic [31:0] rdata;
-
-    read_register(addr, rdata);
-    if (rdata != expected) begin
-      fail($sformatf("read of address %h: reg_rdata expected %h, seen %h", addr, expected, rdata));
-    end
-  endtask
-
-  task automatic wait_phase_run();
-    int guard;
-
-    guard = 0;
-    while (phase != PH_RUN) begin
-      tick();
-      guard++;
-      if (guard > 200) begin
-        fail("fp4_flush never fell after reset");
-        finish_bench();
-      end
-    end
-  endtask
-
-  task automatic apply_reset(int low_cycles);
-    rst_n = 1'b0;
-    wait_cycles(low_cycles);
-    rst_n = 1'b1;
-  endtask
-
-  task automatic power_up();
-    rst_n = 1'b0;
-    wait_cycles(12);
-    rst_n = 1'b1;
-    wait_phase_run();
-    wait_cycles(2);
-  endtask
-
-  task automatic configure(int k, int length);
-    write_register(ADDR_TOPK, k);
-    write_register(ADDR_LENGTH, length);
-    expect_register(ADDR_TOPK, k);
-    expect_register(ADDR_LENGTH, length);
-  endtask
-
-  task automatic queue_fill(int addr, logic [127:0] data);
-    fill_item_t item;
-
-    item.addr = addr;
-    item.data = data;
-    fill_queue.push_back(item);
-  endtask
-
-  task automatic wait_fill_done();
-    int guard;
-
-    guard = 0;
-    while (fill_queue.size() != 0 || fill_offer) begin
-      tick();
-      guard++;
-      if (guard > 20000) begin
-        fail("wfill beats not accepted");
-        finish_bench();
-      end
-    end
-  endtask
-
-  // Rows that the case selects, from the case's weight table
-  task automatic fill_case_rows(int first_token, int last_token);
-    bit queued[WEIGHT_ROWS];
-    int channel;
-
-    for (int i = 0; i < WEIGHT_ROWS; i++) begin
-      queued[i] = 1'b0;
-    end
-    for (int n = first_token; n <= last_token && n < token_count; n++) begin
-      for (int slot = 0; slot < case_k; slot++) begin
-        channel = side_channel(n, slot);
-        if (!queued[channel]) begin
-          queued[channel] = 1'b1;
-          queue_fill(channel, file_weights[channel]);
-        end
-      end
-    end
-  endtask
-
-  task automatic load_rows(int first_token, int last_token);
-    write_register(ADDR_MODE, 32'd1);
-    fill_case_rows(first_token, last_token);
-    wait_fill_done();
-  endtask
-
-  task automatic prepare_case();
-    configure(case_k, case_length);
-    load_rows(0, token_count - 1);
-  endtask
-
-  task automatic start_unit();
-    int guard;
-
-    write_register(ADDR_CONTROL, CONTROL_START);
-    guard = 0;
-    while (west_state == W_START) begin
-      tick();
-      guard++;
-      if (guard > 4 * START_LIMIT) begin
-        finish_bench();
-      end
-    end
-  endtask
-
-  task automatic offer_stream(int first, int last, int bubble);
-    up_index = first;
-    up_end = last;
-    up_bubble = bubble;
-    up_mode = UP_FREE;
-  endtask
-
-  task automatic wait_stream();
-    int guard;
-
-    guard = 0;
-    while (up_index < up_end) begin
-      tick();
-      guard++;
-      if (guard > 20000) begin
-        fail($sformatf("stream beat %0d never accepted", up_index));
-        finish_bench();
-      end
-    end
-  endtask
-
-  task automatic stream(int first, int last, int bubble);
-    offer_stream(first, last, bubble);
-    wait_stream();
-  endtask
-
-  task automatic wait_outputs();
-    int guard;
-
-    guard = 0;
-    while (outputs_pending() || token_open()) begin
-      tick();
-      guard++;
-      if (guard > 4000) begin
-        fail("expected outputs never left");
-        finish_bench();
-      end
-    end
-  endtask
-
-  // STOP, then STATUS reads until STOPPED
-  task automatic stop_unit();
-    logic [31:0] status;
-    int guard;
-
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    guard = 0;
-    status = '0;
-    while (!status[0]) begin
-      read_register(ADDR_STATUS, status);
-      guard++;
-      if (guard > 2 * STOPPED_LIMIT + 400) begin
-        fail("STATUS.STOPPED never rose after STOP");
-        finish_bench();
-      end
-    end
-    require(!outputs_pending(), "STOPPED read while outputs were still due");
-  endtask
-
-  task automatic expect_tokens(int count);
-    if (tokens_checked != count) begin
-      fail($sformatf("%0d tokens checked, expected %0d", tokens_checked, count));
-    end
-  endtask
-
-  function automatic int token_start(int token);
-    return token < token_count ? token_first(token) : stream_count;
-  endfunction
-
-  // The first token that starts at or after a stream beat
-  function automatic int next_token(int index);
-    for (int n = 0; n < token_count; n++) begin
-      if (token_first(n) >= index) begin
-        return n;
-      end
-    end
-    return token_count;
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------------
-
-  task automatic run_case(string name, int bubble);
-    load_case(name);
-    power_up();
-    prepare_case();
-    start_unit();
-    stream(0, stream_count, bubble);
-    wait_outputs();
-    stop_unit();
-    expect_register(ADDR_ERRORS, 32'd0);
-    expect_tokens(token_count);
-  endtask
-
-  task automatic test_workload();
-    print_throughput = 1'b1;
-    run_case("workload", 0);
-  endtask
-
-  task automatic test_registers();
-    logic [31:0] rdata;
-    bit error;
-    logic [7:0] unmapped[$];
-    logic [31:0] bad_topk[$];
-    logic [31:0] bad_length[$];
-    logic [31:0] bad_mode[$];
-    logic [31:0] bad_control[$];
-    int skipped;
-
-    load_case("control");
-    power_up();
-
-    // Reset values
-    expect_register(ADDR_CONTROL, 32'd0);
-    expect_register(ADDR_MODE, 32'd0);
-    expect_register(ADDR_TOPK, 32'd16);
-    expect_register(ADDR_LENGTH, 32'd4096);
-    expect_register(ADDR_STATUS, 32'd1);
-    expect_register(ADDR_ERRORS, 32'd0);
-
-    // Unmapped and unaligned addresses
-    unmapped = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h09, 8'h0A, 8'h0B, 8'h0D, 8'h0E, 8'h0F,
-                 8'h11, 8'h13, 8'h15, 8'h16, 8'h17, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h28, 8'h2C, 8'h30,
-                 8'h34, 8'h40, 8'h44, 8'h48, 8'h50, 8'h54, 8'h80, 8'h84, 8'h88, 8'h90, 8'h94, 8'hC8,
-                 8'hFC, 8'hFF};
-    foreach (unmapped[i]) begin
-      reg_access(1'b0, unmapped[i], 32'd0, rdata, error);
-      require(error, $sformatf("read of address %h not refused", unmapped[i]));
-      reg_access(1'b1, unmapped[i], 32'd16 - i % 12, rdata, error);
-      require(error, $sformatf("write to address %h not refused", unmapped[i]));
-    end
-    expect_register(ADDR_MODE, 32'd0);
-    expect_register(ADDR_TOPK, 32'd16);
-    expect_register(ADDR_LENGTH, 32'd4096);
-
-    // Values in range
-    for (int k = 4; k <= 16; k++) begin
-      write_register(ADDR_TOPK, k);
-      expect_register(ADDR_TOPK, k);
-    end
-    for (int length = 2048; length <= 4096; length += 256) begin
-      write_register(ADDR_LENGTH, length);
-      expect_register(ADDR_LENGTH, length);
-    end
-    write_register(ADDR_MODE, 32'd1);
-    expect_register(ADDR_MODE, 32'd1);
-    wait_cycles(FILL_LAG);
-    expect_register(ADDR_STATUS, 32'd5);
-    write_register(ADDR_MODE, 32'd0);
-    expect_register(ADDR_MODE, 32'd0);
-    wait_cycles(FILL_LAG);
-    expect_register(ADDR_STATUS, 32'd1);
-
-    // Values out of range change nothing
-    write_register(ADDR_TOPK, 32'd9);
-    write_register(ADDR_LENGTH, 32'd3328);
-    bad_topk = '{32'd0, 32'd1, 32'd3, 32'd17, 32'd20, 32'd31, 32'd32, 32'h0000_0109, 32'h8000_0009, 32'hFFFF_FFFF};
-    bad_length = '{32'd0, 32'd1792, 32'd2047, 32'd2049, 32'd2176, 32'd3200, 32'd3329, 32'd4095, 32'd4097,
-                   32'd4352, 32'h0000_1D00, 32'h0001_0D00, 32'h8000_0D00, 32'hFFFF_FFFF};
-    bad_mode = '{32'd2, 32'd3, 32'h0000_0101, 32'h8000_0001, 32'hFFFF_FFFF};
-    bad_control = '{32'd0, 32'd3, 32'd4, 32'h0000_0101, 32'h0000_0102, 32'h8000_0002, 32'hFFFF_FFFF};
-    foreach (bad_topk[i]) begin
-      write_register(ADDR_TOPK, bad_topk[i], 1'b1);
-    end
-    foreach (bad_length[i]) begin
-      write_register(ADDR_LENGTH, bad_length[i], 1'b1);
-    end
-    foreach (bad_mode[i]) begin
-      write_register(ADDR_MODE, bad_mode[i], 1'b1);
-    end
-    foreach (bad_control[i]) begin
-      write_register(ADDR_CONTROL, bad_control[i], 1'b1);
-    end
-    write_register(ADDR_STATUS, 32'd1, 1'b1);
-    write_register(ADDR_STATUS, 32'd0, 1'b1);
-    expect_register(ADDR_TOPK, 32'd9);
-    expect_register(ADDR_LENGTH, 32'd3328);
-    expect_register(ADDR_MODE, 32'd0);
-    expect_register(ADDR_STATUS, 32'd1);
-    expect_register(ADDR_CONTROL, 32'd0);
-
-    // STOP while stopped, ERRORS writes with nothing to clear
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    expect_register(ADDR_STATUS, 32'd1);
-    write_register(ADDR_ERRORS, 32'hFFFF_FFFF);
-    write_register(ADDR_ERRORS, 32'd0);
-    expect_register(ADDR_ERRORS, 32'd0);
-
-    // Writes while running
-    prepare_case();
-    start_unit();
-    wait_cycles(STATUS_LAG + 1);
-    expect_register(ADDR_STATUS, 32'd2);
-    offer_stream(0, stream_count, 0);
-    write_register(ADDR_MODE, 32'd1, 1'b1);
-    write_register(ADDR_MODE, 32'd0, 1'b1);
-    write_register(ADDR_TOPK, 32'd4, 1'b1);
-    write_register(ADDR_TOPK, 32'd6, 1'b1);
-    write_register(ADDR_LENGTH, 32'd2048, 1'b1);
-    write_register(ADDR_LENGTH, 32'd2304, 1'b1);
-    write_register(ADDR_CONTROL, CONTROL_START, 1'b1);
-    write_register(ADDR_STATUS, 32'd0, 1'b1);
-    expect_register(ADDR_MODE, 32'd0);
-    expect_register(ADDR_TOPK, 32'd6);
-    expect_register(ADDR_LENGTH, 32'd2304);
-    expect_register(ADDR_STATUS, 32'd2);
-    expect_register(ADDR_CONTROL, 32'd0);
-    expect_register(ADDR_ERRORS, 32'd0);
-
-    // A beat without act_first right after a token sets FRAMING. The rest
-    // of the next token is then dropped while the unit looks for a first beat.
-    skipped = next_token(up_index + 2);
-    up_end = token_start(skipped);
-    wait_stream();
-    offer_stream(token_start(skipped) + 5, stream_count, 0);
-    while (up_index < token_start(skipped + 2)) begin
-      tick();
-    end
-    expect_register(ADDR_ERRORS, 32'd1);
-    write_register(ADDR_ERRORS, 32'd0);
-    write_register(ADDR_ERRORS, 32'hFFFF_FFFE);
-    expect_register(ADDR_ERRORS, 32'd1);
-    write_register(ADDR_ERRORS, 32'd1);
-    expect_register(ADDR_ERRORS, 32'd0);
-
-    // Register traffic with random gaps while tokens run
-    for (int i = 0; i < 40; i++) begin
-      wait_cycles(random_below(3));
-      case (random_below(4))
-        0: write_register(ADDR_TOPK, 4 + random_below(13), 1'b1);
-        1: expect_register(ADDR_STATUS, 32'd2);
-        2: write_register(ADDR_ERRORS, random32());
-        default: expect_register(ADDR_LENGTH, 32'd2304);
-      endcase
-    end
-    wait_stream();
-    wait_outputs();
-
-    // Writes while stopping, then once stopped
-    stream(token_start(8), token_start(9), 0);
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    write_register(ADDR_TOPK, 32'd5, 1'b1);
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    write_register(ADDR_CONTROL, CONTROL_START, 1'b1);
-    expect_register(ADDR_STATUS, 32'd0);
-    stop_unit();
-    write_register(ADDR_TOPK, 32'd5);
-    expect_register(ADDR_TOPK, 32'd5);
-    expect_register(ADDR_ERRORS, 32'd0);
-  endtask
-
-  task automatic test_stopstart();
-    int t;
-
-    load_case("control");
-    power_up();
-    prepare_case();
-
-    // STOP while synchronizing with nothing offered
-    up_mode = UP_HOLD;
-    start_unit();
-    wait_cycles(3);
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    t = host_ack_edge;
-    wait_cycles(STOP_DELAY + 2);
-    require(west_state == W_IDLE && fall_edge == t + STOP_DELAY, "act_ready did not fall two cycles after STOP");
-    stop_unit();
-
-    // Beat 0 waits before START and is taken in the first ready cycle.
-    offer_stream(0, token_start(2), 0);
-    wait_cycles(5);
-    start_unit();
-    require(accept_edge[0] == ready_edge, "beat 0 not taken in the first cycle of act_ready");
-    wait_stream();
-
-    // STOP acknowledged in the cycle that takes a token's first beat
-    up_end = token_start(3);
-    up_mode = UP_ON_ACK;
-    up_ack_delay = 0;
-    up_wait = -1;
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    t = host_ack_edge;
-    require(accept_edge[token_start(2)] == t, "token 2 beat 0 not taken at the STOP acknowledge");
-    up_end = token_start(4);
-    wait_cycles(2);
-    write_register(ADDR_TOPK, 32'd6, 1'b1);
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    stop_unit();
-    require(up_index == token_start(3), "a beat after token 2 was taken after STOP");
-
-    // Restart with the next first beat already waiting
-    start_unit();
-    require(accept_edge[token_start(3)] == ready_edge, "token 3 beat 0 not taken in the first cycle of act_ready");
-    wait_stream();
-
-    // First beat two cycles after the STOP acknowledge: the token completes.
-    up_end = token_start(5);
-    up_mode = UP_ON_ACK;
-    up_ack_delay = STOP_DELAY;
-    up_wait = -1;
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    t = host_ack_edge;
-    wait_cycles(STOP_DELAY + 1);
-    require(accept_edge[token_start(4)] == t + STOP_DELAY, "token 4 beat 0 not taken two cycles after STOP");
-    stop_unit();
-    require(up_index == token_start(5), "token 4 not completed, or a later beat taken, after STOP");
-
-    // Restart with the first beat offered only once act_ready is seen high
-    up_mode = UP_ON_READY;
-    up_end = token_start(6);
-    start_unit();
-    wait_stream();
-    require(accept_edge[token_start(5)] == ready_edge, "token 5 beat 0 not taken in the first cycle of act_ready");
-
-    // First beat three cycles after the STOP acknowledge: nothing is taken.
-    up_end = token_start(7);
-    up_mode = UP_ON_ACK;
-    up_ack_delay = STOP_DELAY + 1;
-    up_wait = -1;
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    stop_unit();
-    require(up_index == token_start(6), "a beat was taken after STOP between tokens");
-
-    // First beat one cycle after the acknowledge
-    start_unit();
-    up_end = token_start(7);
-    wait_stream();
-    up_end = token_start(8);
-    up_mode = UP_ON_ACK;
-    up_ack_delay = 1;
-    up_wait = -1;
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    t = host_ack_edge;
-    stop_unit();
-    require(accept_edge[token_start(7)] == t + 1 && up_index == token_start(8),
-            "token 7 not completed after STOP");
-
-    // STOP in the middle of a token, and a second STOP while stopping
-    start_unit();
-    offer_stream(token_start(8), token_start(10) + 1, 0);
-    while (up_index < token_start(9) + 10) begin
-      tick();
-    end
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    stop_unit();
-    require(up_index == token_start(10), "token 9 not completed after STOP");
-
-    // The rest back to back, with a load of the same rows between
-    write_register(ADDR_MODE, 32'd1);
-    load_rows(10, token_count - 1);
-    start_unit();
-    expect_register(ADDR_MODE, 32'd0);
-    up_end = stream_count;
-    wait_stream();
-    wait_outputs();
-    stop_unit();
-    expect_register(ADDR_ERRORS, 32'd0);
-    expect_tokens(token_count);
-  endtask
-
-  task automatic test_fill();
-    int channel;
-    int order;
-    logic [127:0] later;
-
-    load_case("fill");
-    power_up();
-    configure(case_k, case_length);
-    write_register(ADDR_MODE, 32'd1);
-
-    // Wrong values first in every row that a token selects
-    for (int n = 0; n < token_count; n++) begin
-      for (int slot = 0; slot < case_k; slot++) begin
-        channel = side_channel(n, slot);
-        queue_fill(channel, ~file_weights[channel]);
-      end
-    end
-
-    // Every row once, in a scattered order
-    for (int i = 0; i < WEIGHT_ROWS; i++) begin
-      order = (i * 1237 + 291) % WEIGHT_ROWS;
-      queue_fill(order, file_weights[order]);
-    end
-    wait_fill_done();
-
-    // Two fills to one row in consecutive cycles, and to its neighbours
-    for (int slot = 0; slot < case_k; slot++) begin
-      channel = side_channel(0, slot);
-      later = random_row();
-      queue_fill(channel, file_weights[channel]);
-      queue_fill(channel, later);
-      queue_fill(channel ^ 1, random_row());
-      queue_fill(channel ^ 8, random_row());
-    end
-    wait_fill_done();
-    for (int slot = 0; slot < case_k; slot++) begin
-      require(weight_known[side_channel(0, slot)], "row not written");
-    end
-
-    start_unit();
-    stream(0, token_start(3), 0);
-    wait_outputs();
-    stop_unit();
-
-    // Refill with fills still offered when START is written
-    write_register(ADDR_MODE, 32'd1);
-    fill_bubble = 30;
-    for (int n = 3; n < token_count; n++) begin
-      for (int slot = 0; slot < case_k; slot++) begin
-        channel = side_channel(n, slot);
-        queue_fill(channel, random_row());
-      end
-    end
-    for (int i = 0; i < 300; i++) begin
-      queue_fill(random_below(WEIGHT_ROWS), random_row());
-    end
-    wait_cycles(40);
-    write_register(ADDR_CONTROL, CONTROL_START);
-    fill_queue.delete();
-    wait_cycles(2);
-    fill_offer = 1'b0;
-    while (west_state == W_START) begin
-      tick();
-    end
-    fill_bubble = 0;
-    stream(token_start(3), stream_count, 0);
-    wait_outputs();
-    stop_unit();
-    expect_tokens(token_count);
-  endtask
-
-  task automatic test_reset_mid();
-    int target;
-    logic [31:0] rdata;
-    bit error;
-
-    load_case("control");
-    power_up();
-    prepare_case();
-    start_unit();
-
-    // Reset in the middle of token 3 while the beats keep coming
-    offer_stream(0, stream_count, 0);
-    while (up_index < token_start(3) + 20) begin
-      tick();
-    end
-    apply_reset(6);
-    host_write = 1'b0;
-    host_addr = ADDR_STATUS;
-    host_done = 1'b0;
-    host_pending = 1'b1;
-    wait_phase_run();
-    while (!host_done) begin
-      tick();
-    end
-    require(host_rdata == 32'd1 && !host_error, "STATUS read in the first cycle after reset");
-    expect_register(ADDR_TOPK, 32'd16);
-    expect_register(ADDR_LENGTH, 32'd4096);
-    expect_register(ADDR_ERRORS, 32'd0);
-    configure(case_k, case_length);
-    start_unit();
-
-    // Reset while token outputs leave, at three offsets after the last beat
-    for (int offset = 0; offset < 3; offset++) begin
-      target = token_start(5 + 3 * offset) - 1;
-      while (accept_edge[target] < 0 || edge_now < accept_edge[target] + 30 + 9 * offset) begin
+    endtask
+
+    static task reg_access(bit write, logic [7:0] addr, logic [31:0] value,
+                              output logic [31:0] rdata, output bit error);
+      host_write = write;
+      host_addr = addr;
+      host_wdata = value;
+      host_done = 1'b0;
+      host_pending = 1'b1;
+      while (!host_done) begin
         tick();
       end
-      apply_reset(offset == 1 ? RESET_MIN : 5);
+      rdata = host_rdata;
+      error = host_error;
+    endtask
 
-      // The last round asks in the first cycle after fp4_flush falls.
-      if (offset == 2) begin
-        while (edge_now < release_edge + reset_delay - 1 || release_edge < 0) begin
-          tick();
+    static task write_register(logic [7:0] addr, logic [31:0] value, bit expect_error = 1'b0);
+      logic [31:0] rdata;
+      bit error;
+
+      reg_access(1'b1, addr, value, rdata, error);
+      if (error != expect_error) begin
+        fail($sformatf("write %h to address %h: reg_error expected %0d, seen %0d", value, addr, expect_error, error));
+      end
+    endtask
+
+    static task read_register(logic [7:0] addr, output logic [31:0] rdata);
+      bit error;
+
+      reg_access(1'b0, addr, 32'd0, rdata, error);
+    endtask
+
+    static task expect_register(logic [7:0] addr, logic [31:0] expected);
+      logic [31:0] rdata;
+
+      read_register(addr, rdata);
+      if (rdata != expected) begin
+        fail($sformatf("read of address %h: reg_rdata expected %h, seen %h", addr, expected, rdata));
+      end
+    endtask
+
+    static task wait_phase_run();
+      int guard;
+
+      guard = 0;
+      while (phase != PH_RUN) begin
+        tick();
+        guard++;
+        if (guard > 200) begin
+          fail("fp4_flush never fell after reset");
+          finish_bench();
         end
       end
-      host_write = 1'b1;
-      host_addr = ADDR_TOPK;
-      host_wdata = case_k;
+    endtask
+
+    static task apply_reset(int low_cycles);
+      rst_n = 1'b0;
+      wait_cycles(low_cycles);
+      rst_n = 1'b1;
+    endtask
+
+    static task power_up();
+      rst_n = 1'b0;
+      wait_cycles(12);
+      rst_n = 1'b1;
+      wait_phase_run();
+      wait_cycles(2);
+    endtask
+
+    static task configure(int k, int length);
+      write_register(ADDR_TOPK, k);
+      write_register(ADDR_LENGTH, length);
+      expect_register(ADDR_TOPK, k);
+      expect_register(ADDR_LENGTH, length);
+    endtask
+
+    static task queue_fill(int addr, logic [127:0] data);
+      fill_item_t item;
+
+      item.addr = addr;
+      item.data = data;
+      fill_queue.push_back(item);
+    endtask
+
+    static task wait_fill_done();
+      int guard;
+
+      guard = 0;
+      while (fill_queue.size() != 0 || fill_offer) begin
+        tick();
+        guard++;
+        if (guard > 20000) begin
+          fail("wfill beats not accepted");
+          finish_bench();
+        end
+      end
+    endtask
+
+    // Rows that the case selects, from the case's weight table
+    static task fill_case_rows(int first_token, int last_token);
+      bit queued[WEIGHT_ROWS];
+      int channel;
+
+      for (int i = 0; i < WEIGHT_ROWS; i++) begin
+        queued[i] = 1'b0;
+      end
+      for (int n = first_token; n <= last_token && n < token_count; n++) begin
+        for (int slot = 0; slot < case_k; slot++) begin
+          channel = side_channel(n, slot);
+          if (!queued[channel]) begin
+            queued[channel] = 1'b1;
+            queue_fill(channel, file_weights[channel]);
+          end
+        end
+      end
+    endtask
+
+    static task load_rows(int first_token, int last_token);
+      write_register(ADDR_MODE, 32'd1);
+      fill_case_rows(first_token, last_token);
+      wait_fill_done();
+    endtask
+
+    static task prepare_case();
+      configure(case_k, case_length);
+      load_rows(0, token_count - 1);
+    endtask
+
+    static task start_unit();
+      int guard;
+
+      write_register(ADDR_CONTROL, CONTROL_START);
+      guard = 0;
+      while (west_state == W_START) begin
+        tick();
+        guard++;
+        if (guard > 4 * START_LIMIT) begin
+          finish_bench();
+        end
+      end
+    endtask
+
+    static task offer_stream(int first, int last, int bubble);
+      up_index = first;
+      up_end = last;
+      up_bubble = bubble;
+      up_mode = UP_FREE;
+    endtask
+
+    static task wait_stream();
+      int guard;
+
+      guard = 0;
+      while (up_index < up_end) begin
+        tick();
+        guard++;
+        if (guard > 20000) begin
+          fail($sformatf("stream beat %0d never accepted", up_index));
+          finish_bench();
+        end
+      end
+    endtask
+
+    static task stream(int first, int last, int bubble);
+      offer_stream(first, last, bubble);
+      wait_stream();
+    endtask
+
+    static task wait_outputs();
+      int guard;
+
+      guard = 0;
+      while (outputs_pending() || token_open()) begin
+        tick();
+        guard++;
+        if (guard > 4000) begin
+          fail("expected outputs never left");
+          finish_bench();
+        end
+      end
+    endtask
+
+    // STOP, then STATUS reads until STOPPED
+    static task stop_unit();
+      logic [31:0] status;
+      int guard;
+
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      guard = 0;
+      status = '0;
+      while (!status[0]) begin
+        read_register(ADDR_STATUS, status);
+        guard++;
+        if (guard > 2 * STOPPED_LIMIT + 400) begin
+          fail("STATUS.STOPPED never rose after STOP");
+          finish_bench();
+        end
+      end
+      require(!outputs_pending(), "STOPPED read while outputs were still due");
+    endtask
+
+    static task expect_tokens(int count);
+      if (tokens_checked != count) begin
+        fail($sformatf("%0d tokens checked, expected %0d", tokens_checked, count));
+      end
+    endtask
+
+    static function int token_start(int token);
+      return token < token_count ? token_first(token) : stream_count;
+    endfunction
+
+    // The first token that starts at or after a stream beat
+    static function int next_token(int index);
+      for (int n = 0; n < token_count; n++) begin
+        if (token_first(n) >= index) begin
+          return n;
+        end
+      end
+      return token_count;
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Runs
+    // ---------------------------------------------------------------------------
+
+    static task run_case(string name, int bubble);
+      load_case(name);
+      power_up();
+      prepare_case();
+      start_unit();
+      stream(0, stream_count, bubble);
+      wait_outputs();
+      stop_unit();
+      expect_register(ADDR_ERRORS, 32'd0);
+      expect_tokens(token_count);
+    endtask
+
+    static task test_workload();
+      print_throughput = 1'b1;
+      run_case("workload", 0);
+    endtask
+
+    static task test_registers();
+      logic [31:0] rdata;
+      bit error;
+      logic [7:0] unmapped[$];
+      logic [31:0] bad_topk[$];
+      logic [31:0] bad_length[$];
+      logic [31:0] bad_mode[$];
+      logic [31:0] bad_control[$];
+      int skipped;
+
+      load_case("control");
+      power_up();
+
+      // Reset values
+      expect_register(ADDR_CONTROL, 32'd0);
+      expect_register(ADDR_MODE, 32'd0);
+      expect_register(ADDR_TOPK, 32'd16);
+      expect_register(ADDR_LENGTH, 32'd4096);
+      expect_register(ADDR_STATUS, 32'd1);
+      expect_register(ADDR_ERRORS, 32'd0);
+
+      // Unmapped and unaligned addresses
+      unmapped = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h07, 8'h09, 8'h0A, 8'h0B, 8'h0D, 8'h0E, 8'h0F,
+                   8'h11, 8'h13, 8'h15, 8'h16, 8'h17, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h28, 8'h2C, 8'h30,
+                   8'h34, 8'h40, 8'h44, 8'h48, 8'h50, 8'h54, 8'h80, 8'h84, 8'h88, 8'h90, 8'h94, 8'hC8,
+                   8'hFC, 8'hFF};
+      foreach (unmapped[i]) begin
+        reg_access(1'b0, unmapped[i], 32'd0, rdata, error);
+        require(error, $sformatf("read of address %h not refused", unmapped[i]));
+        reg_access(1'b1, unmapped[i], 32'd16 - i % 12, rdata, error);
+        require(error, $sformatf("write to address %h not refused", unmapped[i]));
+      end
+      expect_register(ADDR_MODE, 32'd0);
+      expect_register(ADDR_TOPK, 32'd16);
+      expect_register(ADDR_LENGTH, 32'd4096);
+
+      // Values in range
+      for (int k = 4; k <= 16; k++) begin
+        write_register(ADDR_TOPK, k);
+        expect_register(ADDR_TOPK, k);
+      end
+      for (int length = 2048; length <= 4096; length += 256) begin
+        write_register(ADDR_LENGTH, length);
+        expect_register(ADDR_LENGTH, length);
+      end
+      write_register(ADDR_MODE, 32'd1);
+      expect_register(ADDR_MODE, 32'd1);
+      wait_cycles(FILL_LAG);
+      expect_register(ADDR_STATUS, 32'd5);
+      write_register(ADDR_MODE, 32'd0);
+      expect_register(ADDR_MODE, 32'd0);
+      wait_cycles(FILL_LAG);
+      expect_register(ADDR_STATUS, 32'd1);
+
+      // Values out of range change nothing
+      write_register(ADDR_TOPK, 32'd9);
+      write_register(ADDR_LENGTH, 32'd3328);
+      bad_topk = '{32'd0, 32'd1, 32'd3, 32'd17, 32'd20, 32'd31, 32'd32, 32'h0000_0109, 32'h8000_0009, 32'hFFFF_FFFF};
+      bad_length = '{32'd0, 32'd1792, 32'd2047, 32'd2049, 32'd2176, 32'd3200, 32'd3329, 32'd4095, 32'd4097,
+                     32'd4352, 32'h0000_1D00, 32'h0001_0D00, 32'h8000_0D00, 32'hFFFF_FFFF};
+      bad_mode = '{32'd2, 32'd3, 32'h0000_0101, 32'h8000_0001, 32'hFFFF_FFFF};
+      bad_control = '{32'd0, 32'd3, 32'd4, 32'h0000_0101, 32'h0000_0102, 32'h8000_0002, 32'hFFFF_FFFF};
+      foreach (bad_topk[i]) begin
+        write_register(ADDR_TOPK, bad_topk[i], 1'b1);
+      end
+      foreach (bad_length[i]) begin
+        write_register(ADDR_LENGTH, bad_length[i], 1'b1);
+      end
+      foreach (bad_mode[i]) begin
+        write_register(ADDR_MODE, bad_mode[i], 1'b1);
+      end
+      foreach (bad_control[i]) begin
+        write_register(ADDR_CONTROL, bad_control[i], 1'b1);
+      end
+      write_register(ADDR_STATUS, 32'd1, 1'b1);
+      write_register(ADDR_STATUS, 32'd0, 1'b1);
+      expect_register(ADDR_TOPK, 32'd9);
+      expect_register(ADDR_LENGTH, 32'd3328);
+      expect_register(ADDR_MODE, 32'd0);
+      expect_register(ADDR_STATUS, 32'd1);
+      expect_register(ADDR_CONTROL, 32'd0);
+
+      // STOP while stopped, ERRORS writes with nothing to clear
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      expect_register(ADDR_STATUS, 32'd1);
+      write_register(ADDR_ERRORS, 32'hFFFF_FFFF);
+      write_register(ADDR_ERRORS, 32'd0);
+      expect_register(ADDR_ERRORS, 32'd0);
+
+      // Writes while running
+      prepare_case();
+      start_unit();
+      wait_cycles(STATUS_LAG + 1);
+      expect_register(ADDR_STATUS, 32'd2);
+      offer_stream(0, stream_count, 0);
+      write_register(ADDR_MODE, 32'd1, 1'b1);
+      write_register(ADDR_MODE, 32'd0, 1'b1);
+      write_register(ADDR_TOPK, 32'd4, 1'b1);
+      write_register(ADDR_TOPK, 32'd6, 1'b1);
+      write_register(ADDR_LENGTH, 32'd2048, 1'b1);
+      write_register(ADDR_LENGTH, 32'd2304, 1'b1);
+      write_register(ADDR_CONTROL, CONTROL_START, 1'b1);
+      write_register(ADDR_STATUS, 32'd0, 1'b1);
+      expect_register(ADDR_MODE, 32'd0);
+      expect_register(ADDR_TOPK, 32'd6);
+      expect_register(ADDR_LENGTH, 32'd2304);
+      expect_register(ADDR_STATUS, 32'd2);
+      expect_register(ADDR_CONTROL, 32'd0);
+      expect_register(ADDR_ERRORS, 32'd0);
+
+      // A beat without act_first right after a token sets FRAMING. The rest
+      // of the next token is then dropped while the unit looks for a first beat.
+      skipped = next_token(up_index + 2);
+      up_end = token_start(skipped);
+      wait_stream();
+      offer_stream(token_start(skipped) + 5, stream_count, 0);
+      while (up_index < token_start(skipped + 2)) begin
+        tick();
+      end
+      expect_register(ADDR_ERRORS, 32'd1);
+      write_register(ADDR_ERRORS, 32'd0);
+      write_register(ADDR_ERRORS, 32'hFFFF_FFFE);
+      expect_register(ADDR_ERRORS, 32'd1);
+      write_register(ADDR_ERRORS, 32'd1);
+      expect_register(ADDR_ERRORS, 32'd0);
+
+      // Register traffic with random gaps while tokens run
+      for (int i = 0; i < 40; i++) begin
+        wait_cycles(random_below(3));
+        case (random_below(4))
+          0: write_register(ADDR_TOPK, 4 + random_below(13), 1'b1);
+          1: expect_register(ADDR_STATUS, 32'd2);
+          2: write_register(ADDR_ERRORS, random32());
+          default: expect_register(ADDR_LENGTH, 32'd2304);
+        endcase
+      end
+      wait_stream();
+      wait_outputs();
+
+      // Writes while stopping, then once stopped
+      stream(token_start(8), token_start(9), 0);
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      write_register(ADDR_TOPK, 32'd5, 1'b1);
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      write_register(ADDR_CONTROL, CONTROL_START, 1'b1);
+      expect_register(ADDR_STATUS, 32'd0);
+      stop_unit();
+      write_register(ADDR_TOPK, 32'd5);
+      expect_register(ADDR_TOPK, 32'd5);
+      expect_register(ADDR_ERRORS, 32'd0);
+    endtask
+
+    static task test_stopstart();
+      int t;
+
+      load_case("control");
+      power_up();
+      prepare_case();
+
+      // STOP while synchronizing with nothing offered
+      up_mode = UP_HOLD;
+      start_unit();
+      wait_cycles(3);
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      t = host_ack_edge;
+      wait_cycles(STOP_DELAY + 2);
+      require(west_state == W_IDLE && fall_edge == t + STOP_DELAY, "act_ready did not fall two cycles after STOP");
+      stop_unit();
+
+      // Beat 0 waits before START and is taken in the first ready cycle.
+      offer_stream(0, token_start(2), 0);
+      wait_cycles(5);
+      start_unit();
+      require(accept_edge[0] == ready_edge, "beat 0 not taken in the first cycle of act_ready");
+      wait_stream();
+
+      // STOP acknowledged in the cycle that takes a token's first beat
+      up_end = token_start(3);
+      up_mode = UP_ON_ACK;
+      up_ack_delay = 0;
+      up_wait = -1;
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      t = host_ack_edge;
+      require(accept_edge[token_start(2)] == t, "token 2 beat 0 not taken at the STOP acknowledge");
+      up_end = token_start(4);
+      wait_cycles(2);
+      write_register(ADDR_TOPK, 32'd6, 1'b1);
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      stop_unit();
+      require(up_index == token_start(3), "a beat after token 2 was taken after STOP");
+
+      // Restart with the next first beat already waiting
+      start_unit();
+      require(accept_edge[token_start(3)] == ready_edge, "token 3 beat 0 not taken in the first cycle of act_ready");
+      wait_stream();
+
+      // First beat two cycles after the STOP acknowledge: the token completes.
+      up_end = token_start(5);
+      up_mode = UP_ON_ACK;
+      up_ack_delay = STOP_DELAY;
+      up_wait = -1;
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      t = host_ack_edge;
+      wait_cycles(STOP_DELAY + 1);
+      require(accept_edge[token_start(4)] == t + STOP_DELAY, "token 4 beat 0 not taken two cycles after STOP");
+      stop_unit();
+      require(up_index == token_start(5), "token 4 not completed, or a later beat taken, after STOP");
+
+      // Restart with the first beat offered only once act_ready is seen high
+      up_mode = UP_ON_READY;
+      up_end = token_start(6);
+      start_unit();
+      wait_stream();
+      require(accept_edge[token_start(5)] == ready_edge, "token 5 beat 0 not taken in the first cycle of act_ready");
+
+      // First beat three cycles after the STOP acknowledge: nothing is taken.
+      up_end = token_start(7);
+      up_mode = UP_ON_ACK;
+      up_ack_delay = STOP_DELAY + 1;
+      up_wait = -1;
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      stop_unit();
+      require(up_index == token_start(6), "a beat was taken after STOP between tokens");
+
+      // First beat one cycle after the acknowledge
+      start_unit();
+      up_end = token_start(7);
+      wait_stream();
+      up_end = token_start(8);
+      up_mode = UP_ON_ACK;
+      up_ack_delay = 1;
+      up_wait = -1;
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      t = host_ack_edge;
+      stop_unit();
+      require(accept_edge[token_start(7)] == t + 1 && up_index == token_start(8),
+              "token 7 not completed after STOP");
+
+      // STOP in the middle of a token, and a second STOP while stopping
+      start_unit();
+      offer_stream(token_start(8), token_start(10) + 1, 0);
+      while (up_index < token_start(9) + 10) begin
+        tick();
+      end
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      stop_unit();
+      require(up_index == token_start(10), "token 9 not completed after STOP");
+
+      // The rest back to back, with a load of the same rows between
+      write_register(ADDR_MODE, 32'd1);
+      load_rows(10, token_count - 1);
+      start_unit();
+      expect_register(ADDR_MODE, 32'd0);
+      up_end = stream_count;
+      wait_stream();
+      wait_outputs();
+      stop_unit();
+      expect_register(ADDR_ERRORS, 32'd0);
+      expect_tokens(token_count);
+    endtask
+
+    static task test_fill();
+      int channel;
+      int order;
+      logic [127:0] later;
+
+      load_case("fill");
+      power_up();
+      configure(case_k, case_length);
+      write_register(ADDR_MODE, 32'd1);
+
+      // Wrong values first in every row that a token selects
+      for (int n = 0; n < token_count; n++) begin
+        for (int slot = 0; slot < case_k; slot++) begin
+          channel = side_channel(n, slot);
+          queue_fill(channel, ~file_weights[channel]);
+        end
+      end
+
+      // Every row once, in a scattered order
+      for (int i = 0; i < WEIGHT_ROWS; i++) begin
+        order = (i * 1237 + 291) % WEIGHT_ROWS;
+        queue_fill(order, file_weights[order]);
+      end
+      wait_fill_done();
+
+      // Two fills to one row in consecutive cycles, and to its neighbours
+      for (int slot = 0; slot < case_k; slot++) begin
+        channel = side_channel(0, slot);
+        later = random_row();
+        queue_fill(channel, file_weights[channel]);
+        queue_fill(channel, later);
+        queue_fill(channel ^ 1, random_row());
+        queue_fill(channel ^ 8, random_row());
+      end
+      wait_fill_done();
+      for (int slot = 0; slot < case_k; slot++) begin
+        require(weight_known[side_channel(0, slot)], "row not written");
+      end
+
+      start_unit();
+      stream(0, token_start(3), 0);
+      wait_outputs();
+      stop_unit();
+
+      // Refill with fills still offered when START is written
+      write_register(ADDR_MODE, 32'd1);
+      fill_bubble = 30;
+      for (int n = 3; n < token_count; n++) begin
+        for (int slot = 0; slot < case_k; slot++) begin
+          channel = side_channel(n, slot);
+          queue_fill(channel, random_row());
+        end
+      end
+      for (int i = 0; i < 300; i++) begin
+        queue_fill(random_below(WEIGHT_ROWS), random_row());
+      end
+      wait_cycles(40);
+      write_register(ADDR_CONTROL, CONTROL_START);
+      fill_queue.delete();
+      wait_cycles(2);
+      fill_offer = 1'b0;
+      while (west_state == W_START) begin
+        tick();
+      end
+      fill_bubble = 0;
+      stream(token_start(3), stream_count, 0);
+      wait_outputs();
+      stop_unit();
+      expect_tokens(token_count);
+    endtask
+
+    static task test_reset_mid();
+      int target;
+      logic [31:0] rdata;
+      bit error;
+
+      load_case("control");
+      power_up();
+      prepare_case();
+      start_unit();
+
+      // Reset in the middle of token 3 while the beats keep coming
+      offer_stream(0, stream_count, 0);
+      while (up_index < token_start(3) + 20) begin
+        tick();
+      end
+      apply_reset(6);
+      host_write = 1'b0;
+      host_addr = ADDR_STATUS;
       host_done = 1'b0;
       host_pending = 1'b1;
       wait_phase_run();
       while (!host_done) begin
         tick();
       end
+      require(host_rdata == 32'd1 && !host_error, "STATUS read in the first cycle after reset");
+      expect_register(ADDR_TOPK, 32'd16);
+      expect_register(ADDR_LENGTH, 32'd4096);
+      expect_register(ADDR_ERRORS, 32'd0);
+      configure(case_k, case_length);
+      start_unit();
+
+      // Reset while token outputs leave, at three offsets after the last beat
+      for (int offset = 0; offset < 3; offset++) begin
+        target = token_start(5 + 3 * offset) - 1;
+        while (accept_edge[target] < 0 || edge_now < accept_edge[target] + 30 + 9 * offset) begin
+          tick();
+        end
+        apply_reset(offset == 1 ? RESET_MIN : 5);
+
+        // The last round asks in the first cycle after fp4_flush falls.
+        if (offset == 2) begin
+          while (edge_now < release_edge + reset_delay - 1 || release_edge < 0) begin
+            tick();
+          end
+        end
+        host_write = 1'b1;
+        host_addr = ADDR_TOPK;
+        host_wdata = case_k;
+        host_done = 1'b0;
+        host_pending = 1'b1;
+        wait_phase_run();
+        while (!host_done) begin
+          tick();
+        end
+        require(!host_error, "TOPK write in the first cycle after reset refused");
+        require(offset != 2 || host_rise_edge == flush_fall_edge, "request not in the first cycle after fp4_flush fell");
+        write_register(ADDR_LENGTH, case_length);
+        start_unit();
+      end
+
+      wait_stream();
+      wait_outputs();
+      stop_unit();
+      reg_access(1'b0, ADDR_ERRORS, 32'd0, rdata, error);
+      require(tokens_checked >= 6, "too few tokens after the resets");
+    endtask
+
+    static task test_reset_min();
+      logic [31:0] rdata;
+      bit error;
+
+      load_case("short");
+      power_up();
+
+      // Random traffic without checking
+      check_enable = 1'b0;
+      reg_access(1'b1, ADDR_TOPK, 4 + random_below(13), rdata, error);
+      reg_access(1'b1, ADDR_LENGTH, 2048 + 256 * random_below(9), rdata, error);
+      reg_access(1'b1, ADDR_MODE, 32'd1, rdata, error);
+      for (int i = 0; i < 60; i++) begin
+        queue_fill(random_below(WEIGHT_ROWS), random_row());
+      end
+      wait_fill_done();
+      reg_access(1'b1, ADDR_CONTROL, CONTROL_START, rdata, error);
+      offer_stream(0, stream_count, 20);
+      for (int i = 0; i < 30; i++) begin
+        wait_cycles(random_below(12));
+        case (random_below(6))
+          0: reg_access(1'b1, ADDR_CONTROL, CONTROL_STOP, rdata, error);
+          1: reg_access(1'b1, ADDR_CONTROL, CONTROL_START, rdata, error);
+          2: reg_access(1'b1, ADDR_TOPK, random32() % 24, rdata, error);
+          3: reg_access(1'b1, ADDR_ERRORS, 32'd1, rdata, error);
+          4: reg_access(1'b0, ADDR_STATUS, 32'd0, rdata, error);
+          default: reg_access(1'b1, ADDR_LENGTH, 2048 + 256 * random_below(9), rdata, error);
+        endcase
+      end
+      up_random = random_below(2) == 1;
+      wait_cycles(20 + random_below(40));
+
+      // Minimum reset, then an access on every port in the first cycle after
+      enable_at_reset = 1'b1;
+      rst_n = 1'b0;
+      wait_cycles(RESET_MIN - 1);
+      fill_queue.delete();
+      fill_offer = 1'b0;
+      up_random = 1'b0;
+      up_end = 0;
+      up_offer = 1'b0;
+      tick();
+      rst_n = 1'b1;
+      up_offer = 1'b0;
+      host_write = 1'b1;
+      host_addr = ADDR_TOPK;
+      host_wdata = case_k;
+      host_done = 1'b0;
+      host_pending = 1'b1;
+      queue_fill(side_channel(0, 0), file_weights[side_channel(0, 0)]);
+      offer_stream(0, stream_count, 0);
+      for (int i = 0; i < WEIGHT_ROWS; i++) begin
+        weight_known[i] = 1'b0;
+      end
+      wait_phase_run();
+      while (!host_done) begin
+        tick();
+      end
       require(!host_error, "TOPK write in the first cycle after reset refused");
-      require(offset != 2 || host_rise_edge == flush_fall_edge, "request not in the first cycle after fp4_flush fell");
+      require(check_enable, "checks not enabled by the reset");
       write_register(ADDR_LENGTH, case_length);
+      expect_register(ADDR_ERRORS, 32'd0);
+      expect_register(ADDR_STATUS, 32'd1);
+      write_register(ADDR_MODE, 32'd1);
+      fill_case_rows(0, token_count - 1);
+      wait_fill_done();
       start_unit();
-    end
-
-    wait_stream();
-    wait_outputs();
-    stop_unit();
-    reg_access(1'b0, ADDR_ERRORS, 32'd0, rdata, error);
-    require(tokens_checked >= 6, "too few tokens after the resets");
-  endtask
-
-  task automatic test_reset_min();
-    logic [31:0] rdata;
-    bit error;
-
-    load_case("short");
-    power_up();
-
-    // Random traffic without checking
-    check_enable = 1'b0;
-    reg_access(1'b1, ADDR_TOPK, 4 + random_below(13), rdata, error);
-    reg_access(1'b1, ADDR_LENGTH, 2048 + 256 * random_below(9), rdata, error);
-    reg_access(1'b1, ADDR_MODE, 32'd1, rdata, error);
-    for (int i = 0; i < 60; i++) begin
-      queue_fill(random_below(WEIGHT_ROWS), random_row());
-    end
-    wait_fill_done();
-    reg_access(1'b1, ADDR_CONTROL, CONTROL_START, rdata, error);
-    offer_stream(0, stream_count, 20);
-    for (int i = 0; i < 30; i++) begin
-      wait_cycles(random_below(12));
-      case (random_below(6))
-        0: reg_access(1'b1, ADDR_CONTROL, CONTROL_STOP, rdata, error);
-        1: reg_access(1'b1, ADDR_CONTROL, CONTROL_START, rdata, error);
-        2: reg_access(1'b1, ADDR_TOPK, random32() % 24, rdata, error);
-        3: reg_access(1'b1, ADDR_ERRORS, 32'd1, rdata, error);
-        4: reg_access(1'b0, ADDR_STATUS, 32'd0, rdata, error);
-        default: reg_access(1'b1, ADDR_LENGTH, 2048 + 256 * random_below(9), rdata, error);
-      endcase
-    end
-    up_random = random_below(2) == 1;
-    wait_cycles(20 + random_below(40));
-
-    // Minimum reset, then an access on every port in the first cycle after
-    enable_at_reset = 1'b1;
-    rst_n = 1'b0;
-    wait_cycles(RESET_MIN - 1);
-    fill_queue.delete();
-    fill_offer = 1'b0;
-    up_random = 1'b0;
-    up_end = 0;
-    up_offer = 1'b0;
-    tick();
-    rst_n = 1'b1;
-    up_offer = 1'b0;
-    host_write = 1'b1;
-    host_addr = ADDR_TOPK;
-    host_wdata = case_k;
-    host_done = 1'b0;
-    host_pending = 1'b1;
-    queue_fill(side_channel(0, 0), file_weights[side_channel(0, 0)]);
-    offer_stream(0, stream_count, 0);
-    for (int i = 0; i < WEIGHT_ROWS; i++) begin
-      weight_known[i] = 1'b0;
-    end
-    wait_phase_run();
-    while (!host_done) begin
-      tick();
-    end
-    require(!host_error, "TOPK write in the first cycle after reset refused");
-    require(check_enable, "checks not enabled by the reset");
-    write_register(ADDR_LENGTH, case_length);
-    expect_register(ADDR_ERRORS, 32'd0);
-    expect_register(ADDR_STATUS, 32'd1);
-    write_register(ADDR_MODE, 32'd1);
-    fill_case_rows(0, token_count - 1);
-    wait_fill_done();
-    start_unit();
-    wait_stream();
-    wait_outputs();
-    stop_unit();
-    expect_tokens(token_count);
-  endtask
-
-  task automatic test_framing();
-    int t;
-
-    load_case("framing");
-    power_up();
-    prepare_case();
-
-    // STOP while synchronizing: one stray beat taken, the next one waits
-    up_mode = UP_HOLD;
-    up_index = 0;
-    up_end = 1;
-    start_unit();
-    up_mode = UP_FREE;
-    wait_stream();
-    up_end = stream_count;
-    up_mode = UP_HOLD;
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    t = host_ack_edge;
-    stop_unit();
-    require(fall_edge == t + STOP_DELAY, "act_ready did not fall two cycles after STOP while synchronizing");
-    expect_register(ADDR_ERRORS, 32'd0);
-
-    // STOP while padding the broken token
-    offer_stream(1, stream_count, 0);
-    start_unit();
-    while (west_state != W_PAD) begin
-      tick();
-    end
-    write_register(ADDR_CONTROL, CONTROL_STOP);
-    t = host_ack_edge;
-    stop_unit();
-    require(pad_start_edge < t + STOP_DELAY && fall_edge == last_token_edge && fall_edge > t + STOP_DELAY,
-            "STOP did not reach the unit while padding");
-    require(tokens_checked == 4, "padded token missing");
-    expect_register(ADDR_ERRORS, 32'd1);
-    write_register(ADDR_ERRORS, 32'd0);
-    write_register(ADDR_ERRORS, 32'hFFFF_FFFE);
-    expect_register(ADDR_ERRORS, 32'd1);
-    write_register(ADDR_ERRORS, 32'd1);
-    expect_register(ADDR_ERRORS, 32'd0);
-
-    // The rest, then the whole stream again with bubbles
-    start_unit();
-    wait_stream();
-    wait_outputs();
-    stop_unit();
-    expect_register(ADDR_ERRORS, 32'd1);
-    write_register(ADDR_ERRORS, 32'd1);
-    expect_tokens(token_count);
-    start_unit();
-    stream(0, stream_count, 25);
-    wait_outputs();
-    stop_unit();
-    expect_register(ADDR_ERRORS, 32'd1);
-    expect_tokens(2 * token_count);
-  endtask
-
-  task automatic test_bubbles();
-    logic [31:0] rdata;
-    bit error;
-
-    load_case("workload");
-    power_up();
-    prepare_case();
-    start_unit();
-    wait_cycles(STATUS_LAG + 1);
-    offer_stream(0, stream_count, 35);
-    queue_fill(0, random_row());
-    while (up_index < stream_count) begin
-      wait_cycles(random_below(6));
-      case (random_below(4))
-        0: expect_register(ADDR_STATUS, 32'd2);
-        1: expect_register(ADDR_TOPK, case_k);
-        2: reg_access(1'b0, ADDR_ERRORS, 32'd0, rdata, error);
-        default: write_register(ADDR_MODE, 32'd1, 1'b1);
-      endcase
-    end
-    fill_queue.delete();
-    fill_offer = 1'b0;
-    wait_outputs();
-    stop_unit();
-    expect_register(ADDR_ERRORS, 32'd0);
-    expect_tokens(token_count);
-  endtask
-
-  task automatic test_reconfig();
-    int checked;
-    string names[3];
-
-    // test_mode stays high, so the reset bypasses the synchronizer.
-    names = '{"short", "control", "special"};
-    test_mode = 1'b1;
-    power_up();
-    checked = 0;
-    foreach (names[i]) begin
-      load_case(names[i]);
-      prepare_case();
-      start_unit();
-      stream(0, token_start(5), i == 1 ? 10 : 0);
+      wait_stream();
       wait_outputs();
       stop_unit();
-      checked += 5;
-      expect_tokens(checked);
-    end
+      expect_tokens(token_count);
+    endtask
 
-    // Bench-made tokens: every shape in every partition at k = 16, then
-    // random k at the longest length and at a random one
-    for (int round = 0; round < 3; round++) begin
-      case (round)
-        0: make_case(16, 2048, 32);
-        1: make_case(4 + random_below(13), 4096, 8);
-        default: make_case(4 + random_below(13), 2048 + 256 * random_below(9), 8);
-      endcase
+    static task test_framing();
+      int t;
+
+      load_case("framing");
+      power_up();
       prepare_case();
+
+      // STOP while synchronizing: one stray beat taken, the next one waits
+      up_mode = UP_HOLD;
+      up_index = 0;
+      up_end = 1;
       start_unit();
-      stream(0, stream_count, 0);
+      up_mode = UP_FREE;
+      wait_stream();
+      up_end = stream_count;
+      up_mode = UP_HOLD;
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      t = host_ack_edge;
+      stop_unit();
+      require(fall_edge == t + STOP_DELAY, "act_ready did not fall two cycles after STOP while synchronizing");
+      expect_register(ADDR_ERRORS, 32'd0);
+
+      // STOP while padding the broken token
+      offer_stream(1, stream_count, 0);
+      start_unit();
+      while (west_state != W_PAD) begin
+        tick();
+      end
+      write_register(ADDR_CONTROL, CONTROL_STOP);
+      t = host_ack_edge;
+      stop_unit();
+      require(pad_start_edge < t + STOP_DELAY && fall_edge == last_token_edge && fall_edge > t + STOP_DELAY,
+              "STOP did not reach the unit while padding");
+      require(tokens_checked == 4, "padded token missing");
+      expect_register(ADDR_ERRORS, 32'd1);
+      write_register(ADDR_ERRORS, 32'd0);
+      write_register(ADDR_ERRORS, 32'hFFFF_FFFE);
+      expect_register(ADDR_ERRORS, 32'd1);
+      write_register(ADDR_ERRORS, 32'd1);
+      expect_register(ADDR_ERRORS, 32'd0);
+
+      // The rest, then the whole stream again with bubbles
+      start_unit();
+      wait_stream();
       wait_outputs();
       stop_unit();
-      checked += token_count;
-      expect_tokens(checked);
-    end
-  endtask
+      expect_register(ADDR_ERRORS, 32'd1);
+      write_register(ADDR_ERRORS, 32'd1);
+      expect_tokens(token_count);
+      start_unit();
+      stream(0, stream_count, 25);
+      wait_outputs();
+      stop_unit();
+      expect_register(ADDR_ERRORS, 32'd1);
+      expect_tokens(2 * token_count);
+    endtask
+
+    static task test_bubbles();
+      logic [31:0] rdata;
+      bit error;
+
+      load_case("workload");
+      power_up();
+      prepare_case();
+      start_unit();
+      wait_cycles(STATUS_LAG + 1);
+      offer_stream(0, stream_count, 35);
+      queue_fill(0, random_row());
+      while (up_index < stream_count) begin
+        wait_cycles(random_below(6));
+        case (random_below(4))
+          0: expect_register(ADDR_STATUS, 32'd2);
+          1: expect_register(ADDR_TOPK, case_k);
+          2: reg_access(1'b0, ADDR_ERRORS, 32'd0, rdata, error);
+          default: write_register(ADDR_MODE, 32'd1, 1'b1);
+        endcase
+      end
+      fill_queue.delete();
+      fill_offer = 1'b0;
+      wait_outputs();
+      stop_unit();
+      expect_register(ADDR_ERRORS, 32'd0);
+      expect_tokens(token_count);
+    endtask
+
+    static task test_reconfig();
+      int checked;
+      string names[3];
+
+      // test_mode stays high, so the reset bypasses the synchronizer.
+      names = '{"short", "control", "special"};
+      test_mode = 1'b1;
+      power_up();
+      checked = 0;
+      foreach (names[i]) begin
+        load_case(names[i]);
+        prepare_case();
+        start_unit();
+        stream(0, token_start(5), i == 1 ? 10 : 0);
+        wait_outputs();
+        stop_unit();
+        checked += 5;
+        expect_tokens(checked);
+      end
+
+      // Bench-made tokens: every shape in every partition at k = 16, then
+      // random k at the longest length and at a random one
+      for (int round = 0; round < 3; round++) begin
+        case (round)
+          0: make_case(16, 2048, 32);
+          1: make_case(4 + random_below(13), 4096, 8);
+          default: make_case(4 + random_below(13), 2048 + 256 * random_below(9), 8);
+        endcase
+        prepare_case();
+        start_unit();
+        stream(0, stream_count, 0);
+        wait_outputs();
+        stop_unit();
+        checked += token_count;
+        expect_tokens(checked);
+      end
+    endtask
+
+  endclass
 
   // ---------------------------------------------------------------------------
   // Main sequence
@@ -2496,24 +2509,24 @@ module tkr_tb;
     end
 
     case (test_name)
-      "workload":  test_workload();
-      "short":     run_case("short", 0);
-      "banks":     run_case("banks", 0);
-      "special":   run_case("special", 0);
-      "registers": test_registers();
-      "stopstart": test_stopstart();
-      "fill":      test_fill();
-      "reset_mid": test_reset_mid();
-      "reset_min": test_reset_min();
-      "framing":   test_framing();
-      "bubbles":   test_bubbles();
-      "reconfig":  test_reconfig();
+      "workload":  scenario::test_workload();
+      "short":     scenario::run_case("short", 0);
+      "banks":     scenario::run_case("banks", 0);
+      "special":   scenario::run_case("special", 0);
+      "registers": scenario::test_registers();
+      "stopstart": scenario::test_stopstart();
+      "fill":      scenario::test_fill();
+      "reset_mid": scenario::test_reset_mid();
+      "reset_min": scenario::test_reset_min();
+      "framing":   scenario::test_framing();
+      "bubbles":   scenario::test_bubbles();
+      "reconfig":  scenario::test_reconfig();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
       end
     endcase
-    wait_cycles(4);
+    scenario::wait_cycles(4);
     finish_bench();
   end
 

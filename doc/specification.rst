@@ -567,11 +567,19 @@ tree.
 =======
 
 ``rst_n`` is asynchronous. It passes a two-stage synchronizer (``tkr_sync``)
-in the top, then one distribution register, whose output is the ``rst_n`` of
-every partition and feeds one local reset register in the top. Each partition
+in the top, then one distribution stage, whose output is the ``rst_n`` of
+every partition and feeds one local reset stage in the top. Each partition
 registers its ``rst_n`` once more before use. The internal synchronous reset
 is therefore ``rst_n`` delayed by four cycles. ``test_mode`` bypasses the
 synchronizer, and the two later stages remain.
+
+No single flop reaches every load across the die in one cycle, so both top
+stages are built from equal copies loaded at the same edge. The distribution
+stage has one copy for each partition row and one for each top region (west
+cluster, fill entry, register block, east column), and each region has its
+own local stage. ``fp4_flush``, ``wfill_ready`` and STATUS.LOAD_READY come
+from port and status flops of their own, equal to their sources in every
+cycle. The RTL marks these copies keep, so that synthesis does not merge them.
 
 Every flop has a synchronous reset or none, because ASAP7 scan flops have no
 asynchronous reset. The enable of every clock gate that serves a reset
@@ -587,7 +595,7 @@ every reset register, including those behind a clock gate, and the other two
 keep ``fp4_flush`` high long enough for the receiver to see it and leave
 margin for a first synchronizer stage that resolves late. The partitions and
 the top's logic leave reset at the same edge, because their local stages are
-loaded from the same distribution register. *Tirano-TKR interface*,
+loaded from the same distribution stage. *Tirano-TKR interface*,
 section 7, gives what the ports show.
 
 

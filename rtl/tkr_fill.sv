@@ -25,6 +25,9 @@ module tkr_fill (
   // --------------------------------------------------------------------------
   // Ready
   // --------------------------------------------------------------------------
+  // Port flop at the north pin. The register block keeps an equal copy for
+  // STATUS, and keep stops synthesis from merging the two.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset_early) begin
       wfill_ready <= 1'b0;

@@ -38,7 +38,10 @@ module tkr_fp4_out (
     fp4_scale <= send ? beat_scale : 64'd0;
   end
 
-  // Flush is high exactly while the top's local reset stage is asserted
+  // Flush is high exactly while the top's local reset stage is asserted. It
+  // is kept apart from that stage's equal flop, which drives the whole east
+  // column, so the port register carries no other load.
+  (* keep *)
   always_ff @(posedge clk) begin
     fp4_flush <= reset_early;
   end

@@ -371,13 +371,25 @@ module tkr_merge (
   // --------------------------------------------------------------------------
   // Counts per partition
   // --------------------------------------------------------------------------
+  // The slot taken is registered next to the root first, and the counters
+  // add it one cycle later, so no path runs from the root loop to the count
+  // station's side of the die. The station adds the last slot itself.
+  logic [7:0]      take_q;
   logic [7:0][4:0] count_q;
 
   for (genvar p = 0; p < 8; p++) begin : g_count
     always_ff @(posedge clk) begin
+      if (reset) begin
+        take_q[p] <= 1'b0;
+      end else begin
+        take_q[p] <= root_event & slot_in_k & (root_winner[2:0] == 3'(p));
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (reset || select_done) begin
         count_q[p] <= 5'd0;
-      end else if (root_event && slot_in_k && (root_winner[2:0] == 3'(p))) begin
+      end else if (take_q[p]) begin
         count_q[p] <= count_q[p] + 5'd1;
       end
     end
@@ -391,7 +403,9 @@ module tkr_merge (
     end else begin
       sel_valid <= select_done;
       if (select_done) begin
-        sel_count <= count_q;
+        for (int p = 0; p < 8; p++) begin
+          sel_count[p] <= count_q[p] + {4'd0, take_q[p]};
+        end
       end
     end
   end

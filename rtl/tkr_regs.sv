@@ -18,7 +18,6 @@ module tkr_regs (
   input  logic        running,
   input  logic        stop_done,
   input  logic        framing_event,
-  input  logic        load_ready,
   // Settings and commands
   output logic        stopped,
   output logic        mode_load,
@@ -111,6 +110,23 @@ module tkr_regs (
   logic serve;
 
   assign serve = decoded_q & !reg_ack & !ack_hold_q & !ack_hold_late_q;
+
+  // --------------------------------------------------------------------------
+  // Load ready copy
+  // --------------------------------------------------------------------------
+  // Own copy of the fill path's wfill_ready register, equal in every cycle.
+  // The port flop sits at the north pin, far from here, and keep stops
+  // synthesis from merging the two.
+  logic load_ready;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset_early) begin
+      load_ready <= 1'b0;
+    end else begin
+      load_ready <= stopped & mode_load;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks

@@ -45,9 +45,11 @@ module tkr_top (
   // --------------------------------------------------------------------------
   // Reset
   // --------------------------------------------------------------------------
-  logic part_rst_n;
-  logic reset_early;
-  logic reset;
+  // Copies of the reset stages by region: 0 west cluster, 1 fill entry,
+  // 2 register block and stations, 3 east column
+  logic [1:0] part_rst_n;
+  logic [3:0] reset_early;
+  logic [3:0] reset;
 
   tkr_reset u_reset (
     .clk         (clk),
@@ -73,8 +75,8 @@ module tkr_top (
 
   tkr_regs u_regs (
     .clk           (clk),
-    .reset         (reset),
-    .reset_early   (reset_early),
+    .reset         (reset[2]),
+    .reset_early   (reset_early[2]),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -85,7 +87,6 @@ module tkr_top (
     .running       (running_station),
     .stop_done     (stop_done_station),
     .framing_event (framing_station),
-    .load_ready    (wfill_ready),
     .stopped       (stopped),
     .mode_load     (mode_load),
     .topk          (topk),
@@ -111,7 +112,7 @@ module tkr_top (
   logic [5:0] last_beat_station;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset[2]) begin
       start_station     <= 1'b0;
       stop_station      <= 1'b0;
       fill_idle_station <= 1'b0;
@@ -140,8 +141,8 @@ module tkr_top (
 
   tkr_west u_west (
     .clk           (clk),
-    .reset         (reset),
-    .reset_early   (reset_early),
+    .reset         (reset[0]),
+    .reset_early   (reset_early[0]),
     .act_valid     (act_valid),
     .act_first     (act_first),
     .act_data      (act_data),
@@ -166,8 +167,8 @@ module tkr_top (
 
   tkr_fill u_fill (
     .clk         (clk),
-    .reset       (reset),
-    .reset_early (reset_early),
+    .reset       (reset[1]),
+    .reset_early (reset_early[1]),
     .scan_en     (scan_en),
     .wfill_valid (wfill_valid),
     .wfill_addr  (wfill_addr),
@@ -265,7 +266,7 @@ module tkr_top (
 
   tkr_part u_part_0 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[0]),
     .act_in_valid   (act_in_valid[0]),
     .act_in_data    (act_in_data[0]),
     .fp4_in_valid   (fp4_in_valid[0]),
@@ -301,7 +302,7 @@ module tkr_top (
 
   tkr_part u_part_1 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[0]),
     .act_in_valid   (act_in_valid[1]),
     .act_in_data    (act_in_data[1]),
     .fp4_in_valid   (fp4_in_valid[1]),
@@ -337,7 +338,7 @@ module tkr_top (
 
   tkr_part u_part_2 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[0]),
     .act_in_valid   (act_in_valid[2]),
     .act_in_data    (act_in_data[2]),
     .fp4_in_valid   (fp4_in_valid[2]),
@@ -373,7 +374,7 @@ module tkr_top (
 
   tkr_part u_part_3 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[0]),
     .act_in_valid   (act_in_valid[3]),
     .act_in_data    (act_in_data[3]),
     .fp4_in_valid   (fp4_in_valid[3]),
@@ -409,7 +410,7 @@ module tkr_top (
 
   tkr_part u_part_4 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[1]),
     .act_in_valid   (act_in_valid[4]),
     .act_in_data    (act_in_data[4]),
     .fp4_in_valid   (fp4_in_valid[4]),
@@ -445,7 +446,7 @@ module tkr_top (
 
   tkr_part u_part_5 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[1]),
     .act_in_valid   (act_in_valid[5]),
     .act_in_data    (act_in_data[5]),
     .fp4_in_valid   (fp4_in_valid[5]),
@@ -481,7 +482,7 @@ module tkr_top (
 
   tkr_part u_part_6 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[1]),
     .act_in_valid   (act_in_valid[6]),
     .act_in_data    (act_in_data[6]),
     .fp4_in_valid   (fp4_in_valid[6]),
@@ -517,7 +518,7 @@ module tkr_top (
 
   tkr_part u_part_7 (
     .clk            (clk),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_rst_n[1]),
     .act_in_valid   (act_in_valid[7]),
     .act_in_data    (act_in_data[7]),
     .fp4_in_valid   (fp4_in_valid[7]),
@@ -596,7 +597,7 @@ module tkr_top (
 
   tkr_merge u_merge (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset[3]),
     .scan_en      (scan_en),
     .cand_valid   (cand_out_valid[3][0]),
     .cand_value   (cand_value),
@@ -615,8 +616,8 @@ module tkr_top (
 
   tkr_side u_side (
     .clk           (clk),
-    .reset         (reset),
-    .reset_early   (reset_early),
+    .reset         (reset[3]),
+    .reset_early   (reset_early[3]),
     .scan_en       (scan_en),
     .topk          (topk),
     .slot_valid    (slot_valid),
@@ -644,7 +645,7 @@ module tkr_top (
 
   tkr_gather u_gather (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset[3]),
     .scan_en       (scan_en),
     .start         (gather_start),
     .topk          (topk),
@@ -661,8 +662,8 @@ module tkr_top (
 
   tkr_xbar u_xbar (
     .clk         (clk),
-    .reset       (reset),
-    .reset_early (reset_early),
+    .reset       (reset[3]),
+    .reset_early (reset_early[3]),
     .scan_en     (scan_en),
     .lane_valid  (lane_valid),
     .lane_bank   (lane_bank),
@@ -681,7 +682,7 @@ module tkr_top (
   // --------------------------------------------------------------------------
   tkr_fp4_out u_fp4_out (
     .clk         (clk),
-    .reset_early (reset_early),
+    .reset_early (reset_early[3]),
     .scan_en     (scan_en),
     .beat_valid  (fp4_out_valid[3][0]),
     .beat_last   (fp4_out_last[3][0]),

@@ -37,6 +37,7 @@ module tkr_west (
   logic       start_q;
   logic       stop_q;
   logic       stop_pending_q;
+  logic [5:0] last_beat_q;
 
   logic       idle;
   logic       count_zero;
@@ -58,7 +59,7 @@ module tkr_west (
 
   assign idle        = !(wait_q | sync_q | framed_q | pad_q);
   assign count_zero  = (count_q == 6'd0);
-  assign count_last  = (count_q == last_beat);
+  assign count_last  = (count_q == last_beat_q);
   assign count_step  = count_last ? 6'd0 : count_q + 6'd1;
   assign take        = act_valid & act_ready;
   assign keep_sync   = sync_q & act_first;
@@ -134,6 +135,17 @@ module tkr_west (
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
+  // The last beat number arrives from the register block across the die and
+  // is registered here before the compare. LENGTH changes only while
+  // stopped, long before a START reaches this cluster.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_beat_q <= 6'd63;
+    end else begin
+      last_beat_q <= last_beat;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_q         <= 1'b0;

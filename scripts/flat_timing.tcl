@@ -1,0 +1,262 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat timing and clock skew across both levels
+# ============================================================================
+# Run in sta, one mode and corner a session. Inputs come from the environment
+# (scripts/checks.mk sets them). The session exits 1 on a miss and on any
+# input that it cannot read or judge.
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flat_timing: $name is not set"
+    }
+    return $::env($name)
+}
+
+set check        [setting FLAT_CHECK]
+set mode         [setting FLAT_MODE]
+set corner       [setting FLAT_CORNER]
+set top_netlist  [setting FLAT_TOP_NETLIST]
+set part_netlist [setting FLAT_PART_NETLIST]
+set top_spef     [setting FLAT_TOP_SPEF]
+set part_spef    [setting FLAT_PART_SPEF]
+set sdc          [setting FLAT_SDC]
+set lib_dir      [setting FLAT_LIB_DIR]
+set out          [setting FLAT_OUT]
+
+if {$check ni {timing skew}} { error "flat_timing: FLAT_CHECK is $check, not timing or skew" }
+if {$mode ni {func shift}}   { error "flat_timing: FLAT_MODE is $mode, not func or shift" }
+if {$corner ni {SS FF}}      { error "flat_timing: FLAT_CORNER is $corner, not SS or FF" }
+foreach file [list $top_netlist $part_netlist $top_spef $part_spef $sdc] {
+    if {![file readable $file]} { error "flat_timing: cannot read $file" }
+}
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Liberty of the corner
+# ----------------------------------------------------------------------------
+# WC views at SS and BC views at FF, every Vt. The SRAMs have one view.
+set cell_libs {
+    AO     211120.lib.gz
+    INVBUF 220122.lib.gz
+    OA     211120.lib.gz
+    SIMPLE 211120.lib.gz
+    SEQ    220123.lib
+}
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+    dict for {group stamp} $cell_libs {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp
+    }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+# No Liberty view of tkr_part is read, so each copy links to its netlist.
+read_verilog $top_netlist
+read_verilog $part_netlist
+if {![link_design -no_black_boxes tkr_top]} {
+    error "flat_timing: tkr_top does not link, see the warnings above"
+}
+
+set copies [lsort [lmap cell [get_cells -filter "ref_name == tkr_part"] { get_full_name $cell }]]
+if {![llength $copies]} { error "flat_timing: $top_netlist places no copy of tkr_part" }
+foreach copy $copies {
+    if {![llength [get_cells -quiet $copy/*]]} { error "flat_timing: $copy holds no cells" }
+}
+
+read_spef $top_spef
+foreach copy $copies {
+    read_spef -path $copy $part_spef
+}
+
+# Drivers without a load, such as the tree's dummy loads and unused input
+# ports, have nothing to annotate. Every other driver must be annotated.
+report_parasitic_annotation -report_unannotated > $out/annotation.txt
+set stream [open $out/annotation.txt]
+set lines [split [read $stream] \n]
+close $stream
+set missing {}
+foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "flat_timing: unannotated driver $name is not a pin" }
+    if {[$pin is_top_level_port]} {
+        set loads [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
+    } else {
+        set net [$pin net]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [get_pins -quiet -of_objects $net]] - 1}]
+    }
+    if {$loads > 0} { lappend missing $name }
+}
+if {[llength $missing]} {
+    error "flat_timing: loaded nets without parasitics: [llength $missing], first [lindex $missing 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The mode and corner are set as sign-off sets them, in Tcl and the environment
+set role [dict get {SS slow FF fast} $corner]
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
+    set ::$name $value
+    set ::env($name) $value
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The SRAMs inside the copies have a typical view only, so they keep the
+# doubled derate of the partition's constraints.
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
+
+# ----------------------------------------------------------------------------
+# Untimed logic
+# ----------------------------------------------------------------------------
+# The top ties off the slots that no neighbour uses, so their clock gates hold
+# the registers behind them stopped in func. OpenSTA holds them stopped in
+# shift too, since it ignores a gate's test enable once the enable is tied
+# low, so in shift they are timed only by the partition's own sign-off. Those
+# registers are counted and left out, and so is an unconstrained endpoint on
+# one of them or fed only by them. Any other unconstrained endpoint,
+# unclocked register or loop fails.
+set registers {}
+set stopped {}
+foreach pin [all_registers -clock_pins] {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        dict set stopped [get_full_name [$pin instance]] 1
+    } else {
+        lappend registers $pin
+    }
+}
+
+check_setup -verbose -no_clock -loops > $out/check_setup.txt
+if {[file size $out/check_setup.txt] > 0} {
+    error "flat_timing: unclocked registers or loops, see $out/check_setup.txt"
+}
+
+check_setup -verbose -unconstrained_endpoints > $out/unconstrained.txt
+set stream [open $out/unconstrained.txt]
+set lines [split [read $stream] \n]
+close $stream
+set unexplained {}
+foreach line $lines {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "flat_timing: line '$line' of $out/unconstrained.txt is not a pin" }
+    if {[dict exists $stopped [get_full_name [$pin instance]]]} continue
+    set starts [get_fanin -to $pin -flat -startpoints_only]
+    set fed [llength $starts]
+    foreach start $starts {
+        if {![dict exists $stopped [get_full_name [$start instance]]]} { set fed 0 }
+    }
+    if {!$fed} { lappend unexplained $name }
+}
+if {[llength $unexplained]} {
+    error "flat_timing: unconstrained endpoints: [llength $unexplained], first [lindex $unexplained 0]"
+}
+
+puts "flat_timing: $mode $corner, [llength $copies] copies of tkr_part,\
+      [llength $registers] register and SRAM clock pins timed, [dict size $stopped] stopped"
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# Setup is judged at SS and hold at FF
+if {$check eq "timing"} {
+    set side [dict get {SS max FF min} $corner]
+    set kind [dict get {SS setup FF hold} $corner]
+
+    if {![llength [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]]} {
+        error "flat_timing: no timed $kind path"
+    }
+    set ends [sta::find_timing_paths -path_delay $side -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 0]
+    set failing 0
+    foreach end $ends {
+        if {[get_property $end slack] < 0} { incr failing }
+    }
+    set wns [worst_slack -$side]
+    set tns [total_negative_slack -$side]
+    set verdict [expr {$wns < 0 ? "FAIL" : "PASS"}]
+
+    report_checks -path_delay $side -group_path_count 5 -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/paths.txt
+    puts "Worst five paths of each group (full paths in $out/paths.txt)"
+    report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format end -digits 1
+
+    set line [format "flat timing  %-5s  %-2s  %-5s  WNS %9.1f ps  TNS %12.1f ps  %6d failing endpoints  %5d stopped registers  %s" \
+                  $mode $corner $kind $wns $tns $failing [dict size $stopped] $verdict]
+}
+
+# ----------------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------------
+# The skew held to the limit is the largest launch-to-capture difference over
+# the timed paths, setup and hold, because that is the skew that costs slack.
+# The spread of arrivals over every clocked register and SRAM is printed
+# beside it. It also counts pairs of registers that never exchange data.
+if {$check eq "skew"} {
+    set limit 100.0
+
+    # OpenSTA adds the clock uncertainty to its skew, and no slack is judged
+    # in this session, so the uncertainty is taken off.
+    set_clock_uncertainty 0 [all_clocks]
+
+    report_clock_skew -setup -digits 1 > $out/skew.txt
+    report_clock_skew -hold -digits 1 >> $out/skew.txt
+    set skews [list [worst_clock_skew -setup] [worst_clock_skew -hold]]
+    set skew 0.0
+    foreach value $skews {
+        if {abs($value) > 1e6} { error "flat_timing: no timed path between registers for the skew" }
+        set skew [expr {max($skew, abs($value))}]
+    }
+
+    # Arrival of the rising edge, midway between early and late, by level
+    if {![llength $registers]} { error "flat_timing: no clocked register" }
+    set earliest {}
+    set latest {}
+    set arrivals {}
+    set table [open $out/arrivals.tsv w]
+    foreach pin $registers {
+        set name [get_full_name $pin]
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        if {abs($arrival) > 1e6} { error "flat_timing: no clock arrives at $name" }
+        puts $table [format "%s\t%.1f" $name $arrival]
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival $name] }
+        if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival $name] }
+        set level [lindex [split $name /] 0]
+        dict lappend arrivals [expr {$level in $copies ? $level : "tkr_top"}] $arrival
+    }
+    close $table
+    set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+    dict for {level values} $arrivals {
+        set first [tcl::mathfunc::min {*}$values]
+        set last [tcl::mathfunc::max {*}$values]
+        puts [format "arrivals in %-8s %6d pins  %8.1f to %8.1f ps  spread %7.1f ps" \
+                  $level [llength $values] $first $last [expr {$last - $first}]]
+    }
+    puts [format "earliest arrival %8.1f ps at %s" {*}$earliest]
+    puts [format "latest arrival   %8.1f ps at %s" {*}$latest]
+
+    set verdict [expr {$skew > $limit ? "FAIL" : "PASS"}]
+    set line [format "clock skew   %-5s  %-2s  skew %6.1f ps (limit %.0f)  setup %6.1f  hold %6.1f  spread %6.1f ps  %5d stopped registers  %s" \
+                  $mode $corner $skew $limit {*}$skews $spread [dict size $stopped] $verdict]
+}
+
+set stream [open $out/summary.txt w]
+puts $stream $line
+close $stream
+puts $line
+if {$verdict ne "PASS"} { exit 1 }

@@ -53,9 +53,7 @@
     "instance": "dut.u_part_0",
     "plusargs": [
       "+test=workload",
-      "+test=short",
-      "+test=banks",
-      "+test=special",
+      "+test=cases",
       "+test=registers",
       "+test=stopstart",
       "+test=fill",
@@ -63,7 +61,9 @@
       "+test=reset_min",
       "+test=framing",
       "+test=bubbles +seed=2",
-      "+test=reconfig"
+      "+test=reconfig",
+      "+test=ranking",
+      "+test=keys"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,9 +52,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=short",
-      "+test=banks",
-      "+test=special",
+      "+test=cases",
       "+test=registers",
       "+test=stopstart",
       "+test=fill",
@@ -62,7 +60,9 @@
       "+test=reset_min",
       "+test=framing",
       "+test=bubbles +seed=2",
-      "+test=reconfig"
+      "+test=reconfig",
+      "+test=ranking",
+      "+test=keys"
     ]
   },
   "spec": "doc/specification.rst",

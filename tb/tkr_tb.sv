@@ -470,7 +470,15 @@ module tkr_tb;
   // Drivers, half a cycle after each rising edge
   // ---------------------------------------------------------------------------
 
+  // Scenario steps set these requests and the driver applies them. A write
+  // to rst_n made inside a class method may not reach the test-mode reset
+  // bypass until the next edge in a Verilator coverage build.
+  bit reset_hold = 1'b1;
+  bit test_hold = 1'b0;
+
   always @(negedge clk) begin
+    rst_n = !reset_hold;
+    test_mode = test_hold;
     drive_upstream();
     drive_fill();
     drive_host();
@@ -610,8 +618,9 @@ module tkr_tb;
 
     case (phase)
       PH_POWERUP: begin
-        // Judge nothing until the reset has reached every stage.
-        if (low_run >= reset_stages() + 1) begin
+        // Judge nothing until the reset has reached every stage. The longer
+        // path is waited for, because test_mode settles during this reset.
+        if (low_run >= RESET_DELAY + 1) begin
           phase = PH_RESET;
           flush_rise_edge = edge_now;
           release_edge = -1;
@@ -1404,13 +1413,15 @@ module tkr_tb;
   // Bench-made tokens
   // ---------------------------------------------------------------------------
 
-  // Every normal value of such a token is selected, so every other channel is
-  // a zero or a subnormal and packs to {sign, 000} under scale 0. Only the
-  // ranking rules then decide the outputs, and they are applied here.
+  // The bench applies the ranking and packing rules of the specification to
+  // these tokens itself.
   localparam int SURVIVORS = tkr_pkg::SURVIVORS;
+
+  typedef enum int {MADE_SPARSE, MADE_LIST, MADE_KEYS, MADE_FLIPS, MADE_TIES, MADE_CLOSE} made_family_t;
 
   logic [15:0] made_value[64][64];
   bit          made_selected[64][64];
+  bit          weights_drawn = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Scenarios
@@ -1467,6 +1478,211 @@ module tkr_tb;
       endcase
       return {random32() % 2 == 1, exponent, mantissa};
     endfunction
+
+    // Magnitudes near a base: the base itself, the base with one bit
+    // flipped, or the base with a random number of its low bits redrawn
+    static function logic [14:0] near_magnitude(logic [14:0] base);
+      logic [14:0] low;
+      int draw;
+
+      draw = random_below(8);
+      if (draw == 0) begin
+        return base;
+      end
+      if (draw < 3) begin
+        return base ^ (15'd1 << random_below(15));
+      end
+      low = (15'd1 << random_below(16)) - 15'd1;
+      return (base & ~low) | (15'(random32()) & low);
+    endfunction
+
+    static function logic [14:0] normal_base();
+      return {8'(8 + random_below(232)), 7'(random32())};
+    endfunction
+
+    // Close values in one partition, several in every beat and rising
+    // slowly, so the last beats still insert into the list at every place
+    static task list_token(int beats, int partition);
+      logic [14:0] base;
+      int rise;
+      int count;
+      int lane;
+
+      base = normal_base();
+      rise = random_below(4);
+      for (int b = 0; b < beats; b++) begin
+        for (int c = 0; c < 64; c++) begin
+          made_value[b][c] = made_background();
+          made_selected[b][c] = 1'b0;
+        end
+        count = 2 + random_below(7);
+        for (int i = 0; i < count; i++) begin
+          lane = random_below(8);
+          made_value[b][8 * partition + lane] = {random32() % 2 == 1, near_magnitude(base + 15'(rise * b))};
+        end
+      end
+    endtask
+
+    // Equal magnitudes in every partition, so the channel index orders the
+    // lists and the merge. Either they are scattered, or they fill beats
+    // whose numbers differ from one anchor beat in one bit, so that list
+    // heads meet with indices one beat bit or one partition bit apart.
+    static task ties_token(int beats);
+      logic [14:0] level[2];
+      int anchor;
+      int share;
+      bit near_anchor;
+
+      level[0] = normal_base();
+      level[1] = level[0] ^ (15'd1 << random_below(15));
+      anchor = random_below(2) == 0 ? random_below(beats) : -1;
+      for (int b = 0; b < beats; b++) begin
+        near_anchor = anchor >= 0 && ($countones(b ^ anchor) <= 1);
+        for (int p = 0; p < 8; p++) begin
+          share = anchor < 0 ? 12 : (near_anchor && random_below(3) != 0 ? 70 : 0);
+          for (int l = 0; l < 8; l++) begin
+            made_value[b][8 * p + l] = made_background();
+            made_selected[b][8 * p + l] = 1'b0;
+            if (random_below(100) < share) begin
+              made_value[b][8 * p + l] = {random32() % 2 == 1, level[random_below(4) == 0]};
+            end
+          end
+        end
+      end
+    endtask
+
+    // Close values in every partition
+    static task close_token(int beats);
+      logic [14:0] base;
+
+      base = normal_base();
+      for (int b = 0; b < beats; b++) begin
+        for (int c = 0; c < 64; c++) begin
+          made_value[b][c] = made_background();
+          made_selected[b][c] = 1'b0;
+          if (random_below(100) < 20) begin
+            made_value[b][c] = {random32() % 2 == 1, near_magnitude(base)};
+          end
+        end
+      end
+    endtask
+
+    // Four values at random lanes of a beat
+    static task place_four(int beat, int partition, logic [14:0] value[4]);
+      int lanes[8];
+      int swap;
+      int other;
+
+      for (int l = 0; l < 8; l++) begin
+        lanes[l] = l;
+      end
+      for (int l = 7; l > 0; l--) begin
+        swap = random_below(l + 1);
+        other = lanes[l];
+        lanes[l] = lanes[swap];
+        lanes[swap] = other;
+      end
+      for (int i = 0; i < 4; i++) begin
+        made_value[beat][8 * partition + lanes[i]] = {random32() % 2 == 1, value[i]};
+      end
+    endtask
+
+    // Four values that keep the bits of a key above a bit, take the given
+    // value at that bit and random bits below it
+    static task keys_at(logic [14:0] key, int at, bit value, output logic [14:0] keys[4]);
+      logic [14:0] low;
+
+      low = (15'd1 << at) - 15'd1;
+      for (int i = 0; i < 4; i++) begin
+        keys[i] = (key & ~low & ~(15'd1 << at)) | (15'(value) << at) | (15'(random32()) & low);
+      end
+    endtask
+
+    // Keys that differ in one magnitude bit at every list place. The sixteen
+    // entries of the list are equal. A beat whose four values drop one bit
+    // of the entries meets every place at that bit and leaves the list as it
+    // was, so every such bit gets a beat. A last beat whose values set one
+    // more bit, a different one in each round, meets every place from above.
+    static task keys_token(int beats, int partition, int round);
+      logic [14:0] entry;
+      logic [14:0] value[4];
+      int beat;
+      int raise;
+
+      for (int b = 0; b < beats; b++) begin
+        for (int c = 0; c < 64; c++) begin
+          made_value[b][c] = made_background();
+          made_selected[b][c] = 1'b0;
+        end
+      end
+
+      raise = 14 - round % 15;
+      entry = 15'(random32());
+      entry[raise] = 1'b0;
+      if (entry[14:8] == 7'd0) begin
+        entry[raise == 14 ? 13 : 14] = 1'b1;
+      end
+      value = '{entry, entry, entry, entry};
+      for (int b = 0; b < 4; b++) begin
+        place_four(b, partition, value);
+      end
+
+      beat = 4;
+      for (int i = 14; i >= 0; i--) begin
+        if (entry[i]) begin
+          keys_at(entry, i, 1'b0, value);
+          place_four(beat, partition, value);
+          beat++;
+        end
+      end
+      keys_at(entry, raise, 1'b1, value);
+      place_four(beats - 1, partition, value);
+    endtask
+
+    // Four beats of a partition whose eight lanes hold one value with at
+    // most one bit flipped, so every lane pair differs in two bits, one bit
+    // or none. These beats hold the partition's largest values, so the
+    // order of every beat's survivors shows in its list.
+    static task flips_beats(int beats, int partition, logic [14:0] base);
+      bit used[64];
+      int beat;
+      int count;
+      logic [14:0] flip;
+
+      for (int b = 0; b < 64; b++) begin
+        used[b] = 1'b0;
+      end
+      count = 0;
+      while (count < 4) begin
+        beat = random_below(beats);
+        if (!used[beat]) begin
+          used[beat] = 1'b1;
+          for (int l = 0; l < 8; l++) begin
+            flip = random_below(8) == 0 ? 15'd0 : 15'd1 << random_below(15);
+            made_value[beat][8 * partition + l] = {random32() % 2 == 1, base ^ flip};
+          end
+          count++;
+        end
+      end
+    endtask
+
+    // Flipped-bit beats in one partition, or in every partition from one base
+    static task flips_token(int beats, int partition);
+      logic [14:0] base;
+
+      for (int b = 0; b < beats; b++) begin
+        for (int c = 0; c < 64; c++) begin
+          made_value[b][c] = made_background();
+          made_selected[b][c] = 1'b0;
+        end
+      end
+      base = 15'(random32()) | 15'h4100;
+      for (int p = 0; p < 8; p++) begin
+        if (partition < 0 || p == partition) begin
+          flips_beats(beats, p, base);
+        end
+      end
+    endtask
 
     // Normal values at random places, in one partition, in one lane, or as
     // full beats of survivors in one partition
@@ -1585,51 +1801,240 @@ module tkr_tb;
       end
     endtask
 
-    // A case built here in place of a case folder
-    static task make_case(int k, int length, int tokens);
-      int beats;
+    // ---------------------------------------------------------------------------
+    // FP4 packing of bench-made tokens
+    // ---------------------------------------------------------------------------
+
+    // A normal value against the E2M1 grid, with a in quarters times 2^17
+    static function logic [2:0] e2m1_code(logic [15:0] value, int scale);
+      int shift;
+      longint unsigned quarters;
+
+      shift = int'(value[14:7]) - scale;
+      if (shift < -12) begin
+        return 3'b000;
+      end
+      quarters = longint'(128 + int'(value[6:0])) << (shift + 12);
+      if (quarters <= (64'd1 << 17))  return 3'b000;
+      if (quarters <  (64'd3 << 17))  return 3'b001;
+      if (quarters <= (64'd5 << 17))  return 3'b010;
+      if (quarters <  (64'd7 << 17))  return 3'b011;
+      if (quarters <= (64'd10 << 17)) return 3'b100;
+      if (quarters <  (64'd14 << 17)) return 3'b101;
+      if (quarters <= (64'd20 << 17)) return 3'b110;
+      return 3'b111;
+    endfunction
+
+    static task pack_block(int first_beat, int partition, output logic [7:0] scale,
+                           output logic [3:0][7:0][3:0] codes);
+      bit special;
+      int largest;
+      int exponent;
+      logic [15:0] value;
+
+      special = 1'b0;
+      largest = 0;
+      for (int b = 0; b < 4; b++) begin
+        for (int l = 0; l < 8; l++) begin
+          value = made_value[first_beat + b][8 * partition + l];
+          exponent = int'(value[14:7]);
+          if (!made_selected[first_beat + b][8 * partition + l]) begin
+            special |= exponent == 255;
+            if (exponent != 255 && exponent > largest) begin
+              largest = exponent;
+            end
+          end
+        end
+      end
+      scale = special ? 8'hFF : 8'(largest > 2 ? largest - 2 : 0);
+
+      for (int b = 0; b < 4; b++) begin
+        for (int l = 0; l < 8; l++) begin
+          value = made_value[first_beat + b][8 * partition + l];
+          if (made_selected[first_beat + b][8 * partition + l]) begin
+            codes[b][l] = 4'b0000;
+          end else if (special) begin
+            codes[b][l] = {value[15], 3'b111};
+          end else if (value[14:7] == 8'h00) begin
+            codes[b][l] = {value[15], 3'b000};
+          end else begin
+            codes[b][l] = {value[15], e2m1_code(value, int'(scale))};
+          end
+        end
+      end
+    endtask
+
+    // Expected outputs of bench-made token n from made_value
+    static task expect_made(int n, int first_index, int end_index);
       int slots[16];
       int line;
-      logic [255:0] codes;
       logic [455:0] side;
+      logic [7:0] scale;
+      logic [3:0][7:0][3:0] codes;
 
+      made_selection(case_beats, case_k, slots);
+      tokens_mem[n] = {16'(first_index), 16'(end_index)};
+      token_of_start[first_index] = n;
+
+      side = '0;
+      side[455:448] = 8'(case_k);
+      for (int slot = 0; slot < case_k; slot++) begin
+        side[192 + 16 * slot +: 16] = made_value[slots[slot] / 64][slots[slot] % 64];
+        side[12 * slot +: 12] = 12'(slots[slot]);
+      end
+      side_mem[n] = side;
+
+      for (int b = 0; b < case_beats; b++) begin
+        fp4_mem[n * case_beats + b] = '0;
+        fp4_mem[n * case_beats + b][323:320] = 4'(b == case_beats - 1);
+      end
+      for (int first = 0; first < case_beats; first += 4) begin
+        for (int p = 0; p < 8; p++) begin
+          pack_block(first, p, scale, codes);
+          for (int b = 0; b < 4; b++) begin
+            line = n * case_beats + first + b;
+            fp4_mem[line][256 + 8 * p +: 8] = scale;
+            for (int l = 0; l < 8; l++) begin
+              fp4_mem[line][4 * (8 * p + l) +: 4] = codes[b][l];
+            end
+          end
+        end
+      end
+    endtask
+
+    static task begin_case(int k, int length);
       case_name = $sformatf("made_k%0d_l%0d", k, length);
       case_k = k;
       case_length = length;
       case_beats = length / 64;
-      token_count = tokens;
-      stream_count = tokens * case_beats;
-      beats = case_beats;
       for (int i = 0; i < STREAM_LINES; i++) begin
         token_of_start[i] = -1;
       end
-      for (int i = 0; i < WEIGHT_ROWS; i++) begin
-        file_weights[i] = random_row();
-      end
-
-      for (int n = 0; n < tokens; n++) begin
-        made_token(beats, k, n % 4, (n + n / 4) % 4, (n / 4) % 8);
-        made_selection(beats, k, slots);
-        tokens_mem[n] = {16'(n * beats), 16'(n * beats + beats - 1)};
-        token_of_start[n * beats] = n;
-
-        side = '0;
-        side[455:448] = 8'(k);
-        for (int slot = 0; slot < k; slot++) begin
-          side[192 + 16 * slot +: 16] = made_value[slots[slot] / 64][slots[slot] % 64];
-          side[12 * slot +: 12] = 12'(slots[slot]);
+      if (!weights_drawn) begin
+        for (int i = 0; i < WEIGHT_ROWS; i++) begin
+          file_weights[i] = random_row();
         end
-        side_mem[n] = side;
+        weights_drawn = 1'b1;
+      end
+    endtask
 
-        for (int b = 0; b < beats; b++) begin
-          line = n * beats + b;
-          codes = '0;
+    // A case built here in place of a case folder
+    static task make_case(int k, int length, int tokens, made_family_t family = MADE_SPARSE, int first = 0);
+      int line;
+
+      begin_case(k, length);
+      token_count = tokens;
+      stream_count = tokens * case_beats;
+      for (int n = 0; n < tokens; n++) begin
+        case (family)
+          MADE_LIST: list_token(case_beats, n % 8);
+          MADE_KEYS: keys_token(case_beats, (first + n) % 8, (first + n) / 8);
+          MADE_FLIPS: flips_token(case_beats, k == 16 && n % 4 != 3 ? n % 8 : -1);
+          MADE_TIES: ties_token(case_beats);
+          MADE_CLOSE: close_token(case_beats);
+          default: made_token(case_beats, k, n % 4, (n + n / 4) % 4, (n / 4) % 8);
+        endcase
+        for (int b = 0; b < case_beats; b++) begin
+          line = n * case_beats + b;
           for (int c = 0; c < 64; c++) begin
             stream_mem[line][16 * c +: 16] = made_value[b][c];
-            codes[4 * c + 3] = !made_selected[b][c] && made_value[b][c][15];
           end
           stream_mem[line][1027:1024] = {3'b000, b == 0};
-          fp4_mem[line] = {4'(b == beats - 1), 64'd0, codes};
+        end
+        expect_made(n, n * case_beats, n * case_beats + case_beats - 1);
+      end
+    endtask
+
+    // A stream with framing faults: tokens cut short by an early first beat,
+    // beats with and without act_first while the cut token is padded, and
+    // beats without act_first after a token. The outcome follows from the
+    // framing rules applied here, with every beat offered in turn.
+    static task make_framing_case(int k, int length, int lines);
+      int beats;
+      int line;
+      int cut;
+      int count;
+      int first_index;
+      int n;
+      bit first;
+
+      begin_case(k, length);
+      beats = case_beats;
+      line = 0;
+      while (line + 2 * beats < lines) begin
+        cut = random_below(3) == 0 ? 1 + random_below(beats - 1) : beats;
+        for (int b = 0; b < cut + (cut < beats ? beats - cut + 1 : 0); b++) begin
+          close_token(1);
+          for (int c = 0; c < 64; c++) begin
+            stream_mem[line][16 * c +: 16] = made_value[0][c];
+          end
+          first = b == 0 || b == cut || (b > cut && random_below(4) == 0);
+          stream_mem[line][1027:1024] = {3'b000, first};
+          line++;
+        end
+        while (random_below(5) == 0) begin
+          stream_mem[line] = '0;
+          stream_mem[line][1023:0] = random_beat();
+          line++;
+        end
+      end
+      stream_count = line;
+
+      // Framing as the west port applies it
+      n = 0;
+      count = 0;
+      first_index = -1;
+      line = 0;
+      while (line < stream_count) begin
+        first = stream_mem[line][1024];
+        if (first_index < 0) begin
+          if (first) begin
+            first_index = line;
+            count = 1;
+          end
+          line++;
+        end else if (first && count != 0) begin
+          for (int b = count; b < beats; b++) begin
+            for (int c = 0; c < 64; c++) begin
+              made_value[b][c] = 16'h0000;
+            end
+          end
+          load_made(first_index, count);
+          expect_made(n, first_index, line);
+          n++;
+          first_index = -1;
+          line += beats - count + 1;
+        end else if (!first && count == 0) begin
+          first_index = -1;
+          line++;
+        end else begin
+          if (count == 0) begin
+            first_index = line;
+          end
+          count++;
+          if (count == beats) begin
+            load_made(first_index, beats);
+            expect_made(n, first_index, line);
+            n++;
+            count = 0;
+          end
+          line++;
+        end
+      end
+      token_count = n;
+    endtask
+
+    // Beats of a token from the stream, in order from its first line
+    static task load_made(int first_index, int count);
+      for (int b = 0; b < count; b++) begin
+        for (int c = 0; c < 64; c++) begin
+          made_value[b][c] = stream_mem[first_index + b][16 * c +: 16];
+          made_selected[b][c] = 1'b0;
+        end
+      end
+      for (int b = count; b < 64; b++) begin
+        for (int c = 0; c < 64; c++) begin
+          made_selected[b][c] = 1'b0;
         end
       end
     endtask
@@ -1708,15 +2113,15 @@ module tkr_tb;
     endtask
 
     static task apply_reset(int low_cycles);
-      rst_n = 1'b0;
+      reset_hold = 1'b1;
       wait_cycles(low_cycles);
-      rst_n = 1'b1;
+      reset_hold = 1'b0;
     endtask
 
     static task power_up();
-      rst_n = 1'b0;
+      reset_hold = 1'b1;
       wait_cycles(12);
-      rst_n = 1'b1;
+      reset_hold = 1'b0;
       wait_phase_run();
       wait_cycles(2);
     endtask
@@ -1750,13 +2155,14 @@ module tkr_tb;
       end
     endtask
 
-    // Rows that the case selects, from the case's weight table
-    static task fill_case_rows(int first_token, int last_token);
+    // Rows that the case selects, from the case's weight table. A row that
+    // already holds its value is written again only when asked.
+    static task fill_case_rows(int first_token, int last_token, bit again = 1'b0);
       bit queued[WEIGHT_ROWS];
       int channel;
 
       for (int i = 0; i < WEIGHT_ROWS; i++) begin
-        queued[i] = 1'b0;
+        queued[i] = !again && weight_known[i] && weight_model[i] == file_weights[i];
       end
       for (int n = first_token; n <= last_token && n < token_count; n++) begin
         for (int slot = 0; slot < case_k; slot++) begin
@@ -1769,9 +2175,9 @@ module tkr_tb;
       end
     endtask
 
-    static task load_rows(int first_token, int last_token);
+    static task load_rows(int first_token, int last_token, bit again = 1'b0);
       write_register(ADDR_MODE, 32'd1);
-      fill_case_rows(first_token, last_token);
+      fill_case_rows(first_token, last_token, again);
       wait_fill_done();
     endtask
 
@@ -1892,6 +2298,72 @@ module tkr_tb;
     static task test_workload();
       print_throughput = 1'b1;
       run_case("workload", 0);
+    endtask
+
+    // Every written case but the workload, one after the other
+    static task test_cases();
+      string names[3];
+      int checked;
+
+      names = '{"short", "banks", "special"};
+      power_up();
+      checked = 0;
+      foreach (names[i]) begin
+        load_case(names[i]);
+        prepare_case();
+        start_unit();
+        stream(0, stream_count, 0);
+        wait_outputs();
+        stop_unit();
+        expect_register(ADDR_ERRORS, 32'd0);
+        checked += token_count;
+        expect_tokens(checked);
+      end
+    endtask
+
+    // Keys one bit apart at every list place of every partition
+    static task test_keys();
+      int checked;
+
+      power_up();
+      checked = 0;
+      for (int round = 0; round < 2; round++) begin
+        make_case(16, 2048, 120, MADE_KEYS, 120 * round);
+        prepare_case();
+        start_unit();
+        stream(0, stream_count, 0);
+        wait_outputs();
+        stop_unit();
+        checked += token_count;
+        expect_tokens(checked);
+      end
+    endtask
+
+    // Bench-made tokens with close and equal keys: each partition's whole
+    // list selected, ties ordered by channel index, and close values in
+    // every partition at random k and length
+    static task test_ranking();
+      int checked;
+      int length;
+
+      power_up();
+      checked = 0;
+      for (int round = 0; round < 6; round++) begin
+        length = 2048 + 256 * random_below(9);
+        case (round % 3)
+          0: make_case(16, 2048, 48, MADE_FLIPS);
+          1: make_case(4 + random_below(13), length, 24, MADE_TIES);
+          default: make_case(round == 2 ? 16 : 4 + random_below(13), length, 24,
+                             round == 2 ? MADE_LIST : MADE_CLOSE);
+        endcase
+        prepare_case();
+        start_unit();
+        stream(0, stream_count, 0);
+        wait_outputs();
+        stop_unit();
+        checked += token_count;
+        expect_tokens(checked);
+      end
     endtask
 
     static task test_registers();
@@ -2145,7 +2617,7 @@ module tkr_tb;
 
       // The rest back to back, with a load of the same rows between
       write_register(ADDR_MODE, 32'd1);
-      load_rows(10, token_count - 1);
+      load_rows(10, token_count - 1, 1'b1);
       start_unit();
       expect_register(ADDR_MODE, 32'd0);
       up_end = stream_count;
@@ -2229,6 +2701,7 @@ module tkr_tb;
 
     static task test_reset_mid();
       int target;
+      int checked;
       logic [31:0] rdata;
       bit error;
 
@@ -2292,6 +2765,27 @@ module tkr_tb;
       stop_unit();
       reg_access(1'b0, ADDR_ERRORS, 32'd0, rdata, error);
       require(tokens_checked >= 6, "too few tokens after the resets");
+
+      // Reset at every edge from a token's last beat to its last row group,
+      // then a token that runs through
+      make_case(4 + random_below(13), 2048, 64, MADE_CLOSE);
+      prepare_case();
+      for (int offset = 0; offset <= 52; offset++) begin
+        start_unit();
+        stream(token_start(offset), token_start(offset + 1), 0);
+        while (edge_now < accept_edge[token_start(offset + 1) - 1] + offset) begin
+          tick();
+        end
+        apply_reset(RESET_MIN + offset % 3);
+        wait_phase_run();
+        configure(case_k, case_length);
+      end
+      checked = tokens_checked;
+      start_unit();
+      stream(token_start(53), token_start(54), 0);
+      wait_outputs();
+      stop_unit();
+      require(tokens_checked == checked + 1, "no token output after the resets");
     endtask
 
     static task test_reset_min();
@@ -2328,7 +2822,7 @@ module tkr_tb;
 
       // Minimum reset, then an access on every port in the first cycle after
       enable_at_reset = 1'b1;
-      rst_n = 1'b0;
+      reset_hold = 1'b1;
       wait_cycles(RESET_MIN - 1);
       fill_queue.delete();
       fill_offer = 1'b0;
@@ -2336,7 +2830,7 @@ module tkr_tb;
       up_end = 0;
       up_offer = 1'b0;
       tick();
-      rst_n = 1'b1;
+      reset_hold = 1'b0;
       up_offer = 1'b0;
       host_write = 1'b1;
       host_addr = ADDR_TOPK;
@@ -2369,6 +2863,7 @@ module tkr_tb;
 
     static task test_framing();
       int t;
+      int checked;
 
       load_case("framing");
       power_up();
@@ -2422,6 +2917,18 @@ module tkr_tb;
       stop_unit();
       expect_register(ADDR_ERRORS, 32'd1);
       expect_tokens(2 * token_count);
+
+      // Bench-made stream with tokens cut at random counts
+      checked = tokens_checked;
+      write_register(ADDR_ERRORS, 32'd1);
+      make_framing_case(4 + random_below(13), 2048 + 256 * random_below(3), 2400);
+      prepare_case();
+      start_unit();
+      stream(0, stream_count, 0);
+      wait_outputs();
+      stop_unit();
+      expect_register(ADDR_ERRORS, 32'd1);
+      expect_tokens(checked + token_count);
     endtask
 
     static task test_bubbles();
@@ -2458,7 +2965,7 @@ module tkr_tb;
 
       // test_mode stays high, so the reset bypasses the synchronizer.
       names = '{"short", "control", "special"};
-      test_mode = 1'b1;
+      test_hold = 1'b1;
       power_up();
       checked = 0;
       foreach (names[i]) begin
@@ -2513,6 +3020,9 @@ module tkr_tb;
       "short":     scenario::run_case("short", 0);
       "banks":     scenario::run_case("banks", 0);
       "special":   scenario::run_case("special", 0);
+      "cases":     scenario::test_cases();
+      "ranking":   scenario::test_ranking();
+      "keys":      scenario::test_keys();
       "registers": scenario::test_registers();
       "stopstart": scenario::test_stopstart();
       "fill":      scenario::test_fill();

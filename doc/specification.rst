@@ -419,38 +419,39 @@ register sits at the north edge in the channel between columns 1 and 2, the
 reset synchronizer next to ``rst_n``, and the west cluster in a strip next to
 the west pins.
 
-The die outline follows from the partition outline and the channels listed in
-the following table. The figures rest on the planned partition outline of
-88 x 135 um and are estimates until the partition's outline is fixed.
+The die outline follows from the partition outline fixed at RTL freeze
+(85.968 x 138.240 um, section 10) and the channels listed in the following
+table. The top column is sized from the top's own cell area at the placement
+density, with room for the buffers that placement adds, and is wider than the
+plan's 22 um because the top holds about 30,000 cells of its own.
 
 =========================== =========== ===========================================
 Item                        Size (um)   Note
 =========================== =========== ===========================================
-West strip                  10          West cluster and ``act_*`` pins
-South strip                 4           Below the south row
-Column channel              10          Between columns, crossed by station wires
-Middle channel              12          South row's channel edge
-North channel               12          North row's channel edge
-Top column                  22          East edge
-Die width                   414         10 + 4 x 88 + 3 x 10 + 22
-Die height                  298         4 + 2 x 135 + 12 + 12
-Aspect ratio                1.39
+West strip                  9.984       West cluster and ``act_*`` pins
+South strip                 4.032       Below the south row
+Column channel              10.032      Between columns, crossed by station wires
+Middle channel              11.904      South row's channel edge
+North channel               11.904      North row's channel edge
+Top column                  42.672      East edge
+Die width                   426.624     9.984 + 4 x 85.968 + 3 x 10.032 + 42.672
+Die height                  304.320     4.032 + 2 x 138.240 + 11.904 + 11.904
+Die area                    129,830 um2
+Aspect ratio                1.402
 =========================== =========== ===========================================
 
-With origins snapped to the 192 nm grid the planned copies stand at the
-positions in the following table (estimate, lower left corner, R0).
+The copies stand at the origins in the following table (lower left corner,
+R0), each on the 192 nm grid. The column pitch is 96.000 um and the row pitch
+150.144 um.
 
 =========== ================== =========== ==================
 Instance    Origin (um)        Instance    Origin (um)
 =========== ================== =========== ==================
-u_part_0    9.984, 4.032       u_part_4    9.984, 150.912
-u_part_1    107.904, 4.032     u_part_5    107.904, 150.912
-u_part_2    205.824, 4.032     u_part_6    205.824, 150.912
-u_part_3    303.744, 4.032     u_part_7    303.744, 150.912
+u_part_0    9.984, 4.032       u_part_4    9.984, 154.176
+u_part_1    105.984, 4.032     u_part_5    105.984, 154.176
+u_part_2    201.984, 4.032     u_part_6    201.984, 154.176
+u_part_3    297.984, 4.032     u_part_7    297.984, 154.176
 =========== ================== =========== ==================
-
-The snapped column pitch of 97.92 um leaves column channels of 9.92 um, and
-the row pitch of 146.88 um a middle channel of 11.88 um.
 
 5.2 Partition
 -------------
@@ -463,25 +464,20 @@ placed with its west macro R0 and its east macro MY, and both pin edges face
 logic. The partition routes M1 to M6, and the macros block M1 to M4 only, so
 M5 and M6 cross them.
 
-The planned macro positions for the 88 x 135 um outline are given in the
-following table (estimate, lower left corner of the placed macro). The three
-logic gaps along the south edge add up to 37.8 um, so one of them must be
-narrower than 14 um. The middle and east gaps are 14 um, because the weight
-macros are 84 um tall and their pins need logic beside them. The west gap of
-9.8 um is kept free of cells and carries the wires to the west ring macro's
-pins, whose logic stands in the rows just above the 33.6 um ring.
+The macro positions in the 85.968 x 138.240 um outline are given in the
+following table (lower left corner of the placed macro, from the partition
+floorplan of run r05). The weight pair leaves 11.2 um of logic between its
+east edge and the east pin edge, and the ring pair 12.1 um to the west pin
+edge, so that the macros' pin edges each have logic beside them.
 
 =========================== ================== =============== ===============
 Macro                       Size (um)          Position (um)   Orientation
 =========================== ================== =============== ===============
-Ring, west                  8.36 x 33.6        9.84, 2.00      R0
-Ring, east                  8.36 x 33.6        18.20, 2.00     MY
-Weight bank 0               16.72 x 84.0       40.56, 2.00     R0
-Weight bank 1               16.72 x 84.0       57.28, 2.00     MY
+Ring, high half             8.36 x 33.6        12.096, 2.160   R0
+Ring, low half              8.36 x 33.6        20.736, 2.160   MY
+Weight bank 0               16.72 x 84.0       40.608, 2.160   R0
+Weight bank 1               16.72 x 84.0       57.456, 2.160   MY
 =========================== ================== =============== ===============
-
-The final positions come from the partition floorplan, and rows beside a
-macro are either at least 14 um wide or blocked.
 
 5.3 Pins
 --------
@@ -661,19 +657,21 @@ about 300 bits of sorter and about 800 bits of readback pipeline. A scan flop
 ========================================= =================== ================
 Item                                      Estimate            Measured
 ========================================= =================== ================
-Cells                                     22,000              to be measured
-Flops                                     4,300               to be measured
-Flop area                                 1,570 um2           to be measured
-Cell area                                 2,900 um2           to be measured
-Macro area (2 x 1,404.5 + 2 x 280.9)      3,371 um2
-Outline at 53% utilization                11,900 um2
-Outline                                   88 x 135 um         to be measured
+Cells                                     22,000              17,821
+Flops                                     4,300               4,106
+Cell area                                 2,900 um2           2,474 um2
+Scan swap                                                     299 um2
+Macro area (2 x 1,404.5 + 2 x 280.9)      3,371 um2           3,371 um2
+Outline at 53% utilization                11,900 um2          11,884 um2
+Outline                                   88 x 135 um         85.968 x 138.240 um
 ========================================= =================== ================
 
-The flops alone take about 1,570 um2, which leaves 1,330 um2 for the other
-17,700 cells, 0.075 um2 on average. The cell area may therefore exceed the
-estimate, and the outline is fixed at RTL freeze from the measured trial at
-53%.
+The measured figures are those of the synthesized netlist of the frozen RTL
+(run r05). The outline is derived from them at a starting utilization of 53%
+(52.6% of the core once snapped to the rows and the 192 nm grid), with its
+width chosen so that the die of section 5.1 comes out at 1.4:1. After the
+clock tree, repair and routing the partition holds 27,448 cells of
+3,602 um2, 60.3% of the core.
 
 The top's size is derived in the following table. Its largest register groups
 are the list storage (3,584 bits), the row groups and row outputs (about
@@ -683,10 +681,10 @@ and the FP4 output register (323 bits).
 ========================================= =================== ================
 Item                                      Estimate            Measured
 ========================================= =================== ================
-Cells                                     17,000              to be measured
-Flops                                     7,100               to be measured
-Cell area                                 3,400 um2           to be measured
-Top column area (22 x 298 um)             6,560 um2
+Cells                                     17,000              29,535
+Flops                                     7,100               7,343
+Cell area                                 3,400 um2           4,335 um2
+Top column area                           6,560 um2           12,910 um2 (42.672 x 302.5)
 ========================================= =================== ================
 
 The timing margins are listed in the following table.
@@ -756,3 +754,20 @@ reaches what it was written for (for example every rounding tie in the
 special case, and rows in one bank giving a last group at edge 49).
 ``tests/test_model.py`` holds hand-worked checks of the model and fails when
 the case folders differ from a fresh generation.
+
+
+13 RTL freeze
+=============
+
+The RTL is frozen at the commit that adds this section. The last changes
+before the freeze came from placed timing: the channel-edge data stations of
+the partition load every cycle (their clock-gate enables left 0.3 ps after the
+tree), and the top's reset stages are copied per region, with ``wfill_ready``,
+the west cluster's last beat number and the merge's slot counts registered
+near their loads (the top placed 83.7 ps short on these paths). No edge of the
+cycle table moved. The outline that the frozen RTL gives at a starting
+partition utilization of 53% is that of sections 5.1 and 10: a partition of
+85.968 x 138.240 um and a die of 426.624 x 304.320 um (129,830 um2, 1.402:1).
+
+After the freeze, an RTL change needs a reason from a report, a review finding
+or a failing test, which its commit message names.

@@ -69,7 +69,15 @@ set north_outputs [get_ports {scan_out*}]
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $west_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $north_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the partition views are written with PART_CLOCK_DRIVER = 0.
+set clock_driver 1
+if {[info exists ::env(PART_CLOCK_DRIVER)]} {
+    set clock_driver $::env(PART_CLOCK_DRIVER)
+}
+if {$clock_driver} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 
 # East outputs drive the neighbour's input buffer across a 10 um channel.
 set_load 3.0  $east_outputs

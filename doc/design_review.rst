@@ -97,7 +97,7 @@ The findings on the plan are listed in the following table.
        merger's loop is a compare, a pop and a head select.
      - Top synthesis cell count against the estimate, and placed timing of
        the merger loop at SS
-     - open
+     - in place
    * - R7
      - A fill to channel 24 runs from the entry point between columns 1 and 2
        east to column 3, so the middle channel does not carry westbound nets
@@ -151,9 +151,9 @@ Two further cases on the fixed design are given in the following table.
 3 Findings from implementation
 ==============================
 
-Two findings from the first synthesis and floorplan are given in the
-following table. Both change what the plan states, so they stand open until
-the design is frozen.
+The findings from synthesis, floorplan and placement are given in the
+following table. D1 changes what the plan states and stays open as a
+deviation.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +185,32 @@ the design is frozen.
        its width. Eight copies, the channels and the top column give a die of
        about 439 x 276 um, 1.59:1 instead of near 1.4:1.
      - minor
-     - Not fixed yet. A partition of about 86.5 x 134 um keeps 53% and gives
-       1.4:1, with 12 um macro channels whose rows are blocked, since rows
-       under 14 um get no tap.
-     - partition floorplan at the design freeze
-     - open
+     - The outline is derived for the die ratio: 85.968 x 138.240 um at
+       52.6%, with the ring pair and the weight pair closer together and the
+       rows beside the macros kept at least 11 um wide. The die is
+       426.624 x 304.320 um, 1.402:1.
+     - partition floorplan (r05), top floorplan (r06)
+     - in place
+   * - D3
+     - The partition's channel-edge stations (``sel``, ``rd``, ``fill``) were
+       clock-gated by enables straight from ports with 600 ps of external
+       delay. The gate's clock arrives about 160 ps ahead of the flops it
+       gates, and after the tree the enable met its check by 0.3 ps.
+     - minor
+     - These data stations load every cycle and are read only beside their
+       registered valids, so no latency changes.
+     - partition timing after routing (r05), every testbench run
+     - in place
+   * - D4
+     - One reset distribution flop and one local reset flop served the whole
+       top, and synthesis merged the local flop with ``fp4_flush``. Placed,
+       that flop's paths across the die missed setup by up to 83.7 ps, as did
+       the single ``wfill_ready`` flop driving the north pin from the south
+       register block.
+     - minor
+     - The reset stages are copied per partition row and per top region and
+       kept apart in synthesis. ``wfill_ready`` and STATUS.LOAD_READY, the
+       west cluster's last beat number and the merge's slot counts have
+       registers of their own near their loads. No edge moves.
+     - top placement (r06), test=reset_mid, test=reset_min, test=fill
+     - in place

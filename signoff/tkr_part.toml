@@ -6,10 +6,11 @@
 include = "signoff/tkr_part.limits.toml"
 design = "designs/tkr_part.json"
 
+# The routed database after its last setup and hold repairs (part-eco)
 [files]
 synth = "build/part/results/asap7/tkr_part/base/1_2_yosys.v"
-odb   = "build/part/results/asap7/tkr_part/base/6_final.odb"
-gds   = "build/part/results/asap7/tkr_part/base/6_final.gds"
+odb   = "build/part/results/asap7/tkr_part/base_eco/6_final.odb"
+gds   = "build/part/results/asap7/tkr_part/base_eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

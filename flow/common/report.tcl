@@ -59,8 +59,25 @@ set die [$block getDieArea]
 # After the tree the port budgets count from the registers' mean arrival.
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built [expr {![regexp {^[123]_} $stage]}]
+set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+
+# The extracted parasitics are read for each corner, since a single read
+# annotates only one. They are read again after the SDC, whose loads are
+# otherwise timed wrongly.
+proc load_parasitics {stage spef} {
+    if {$spef ne ""} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+    } elseif {[regexp {^5_} $stage]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
+}
+load_parasitics $stage $spef
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+load_parasitics $stage $spef
 
 set setup_wns [sta::worst_slack_scene [sta::find_scene slow] max]
 set setup_tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]

@@ -130,6 +130,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 [lsort -index 3 $keyed]]]]
 
+    # A flop named in SCAN_CHAIN_NO_END (a reset stage) never ends a chain,
+    # because the scan output would then carry the reset straight to a port.
+    # It swaps places with the flop before it.
+    if {[info exists ::env(SCAN_CHAIN_NO_END)]} {
+        foreach pattern $::env(SCAN_CHAIN_NO_END) {
+            if {[string match $pattern [lindex $ordered end 3]]} {
+                set ordered [concat [lrange $ordered 0 end-2] \
+                    [list [lindex $ordered end] [lindex $ordered end-1]]]
+                break
+            }
+        }
+    }
+
     # SI of each flop takes the QN of the one before, so the data inverts at
     # every stage (SDFH has QN only).
     set previous_net [inner_input_net [lindex $scan_in_pins $chain]]

@@ -43,3 +43,4 @@ include $(PART_DIR)/synth.mk
 include $(PART_DIR)/floorplan.mk
 include $(PART_DIR)/place.mk
 include $(PART_DIR)/cts.mk
+include $(PART_DIR)/route.mk

@@ -6,31 +6,33 @@
 # ----------------------------------------------------------------------------
 # Outline and pins
 # ----------------------------------------------------------------------------
-export PART_UTILIZATION    = 0.53
-export PRE_FLOORPLAN_TCL   = $(PART_DIR)/outline.tcl
-export FOOTPRINT_TCL       = $(PART_DIR)/pins.tcl
-export MIN_ROUTING_LAYER   = M2
-export MAX_ROUTING_LAYER   = M6
+export PART_UTILIZATION     = 0.53
+export PRE_FLOORPLAN_TCL    = $(PART_DIR)/outline.tcl
+export FOOTPRINT_TCL        = $(PART_DIR)/pins.tcl
+export PART_SRAM_BAND_SHARE = 0.55
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
 
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-export SCAN_ENABLE_PORT    = scan_en
-export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+export SCAN_ENABLE_PORT     = scan_en
+export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-export MACRO_PLACEMENT_TCL = $(PART_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X   = 2.0
-export MACRO_ROWS_HALO_Y   = 2.0
+export MACRO_PLACEMENT_TCL  = $(PART_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 2.0
+export MACRO_ROWS_HALO_Y    = 2.0
+export PART_MACRO_CHANNEL   = 10.0
 
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 # Straps as width, spacing, pitch and offset from the core origin, in um.
 # pins.tcl keeps the edge pins clear of them.
-export PART_M5_STRAP       = 0.12  0.072 5.4 0.300
-export PART_M6_STRAP       = 0.288 0.096 5.4 0.513
-export PDN_TCL             = $(PART_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(COMMON_DIR)/check_supply.tcl
+export PART_M5_STRAP        = 0.12  0.072 5.4 0.300
+export PART_M6_STRAP        = 0.288 0.096 5.4 0.513
+export PDN_TCL              = $(PART_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(COMMON_DIR)/check_supply.tcl

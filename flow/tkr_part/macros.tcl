@@ -50,15 +50,16 @@ proc place_sram {inst x y orient} {
 # Three channels of rows face the SRAM pins: the west one holds the act
 # stations and the ring's write side, the middle one the ring's read side
 # and the weight bank 0 port, the east one bank 1 and the bank stations.
-# Width beyond the SRAMs and 3 x 14 um is shared out evenly.
+# Width beyond the SRAMs and the three least channels is shared out evenly.
 lassign [macros_of fakeregfile_128x64] ring_low ring_high
 lassign [macros_of fakeram_256x128] bank_0 bank_1
 set sram_width 0.0
 foreach inst [list $ring_low $ring_high $bank_0 $bank_1] {
     set sram_width [expr {$sram_width + [macro_width $inst]}]
 }
-set channel [expr {14.0 + ($core_x1 - $core_x0 - $sram_width - 3 * 14.0 - 1.0) / 3.0}]
-if {$channel < 14.0} {
+set least_channel $::env(PART_MACRO_CHANNEL)
+set channel [expr {$least_channel + ($core_x1 - $core_x0 - $sram_width - 3 * $least_channel - 1.0) / 3.0}]
+if {$channel < $least_channel - 1e-6} {
     error [format "macros.tcl: channels of %.2f um, the core is too narrow" $channel]
 }
 puts [format "macros.tcl: channels of %.2f um" $channel]
@@ -82,8 +83,8 @@ place_sram $bank_1 $x $core_y0 MY
 # ----------------------------------------------------------------------------
 # Narrow gaps
 # ----------------------------------------------------------------------------
-# Row pieces shorter than 14 um between a macro and the core edge or the
-# next macro get no tap of their own and little use, so they are blocked.
+# Row pieces narrower than a channel between a macro and the core edge or
+# the next macro get little use, so they are blocked.
 set boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -97,7 +98,7 @@ proc block_gap {x0 y0 x1 y1} {
     if {$x1 - $x0 <= 0.001 || $y1 - $y0 <= 0.001} {
         return
     }
-    if {$x1 - $x0 < 14.0} {
+    if {$x1 - $x0 < $::env(PART_MACRO_CHANNEL) - 1e-6} {
         odb::dbBlockage_create [ord::get_db_block] \
             [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
             [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]

@@ -50,21 +50,25 @@ set core_area [expr {$placed_area / $utilization}]
 # Aspect
 # ----------------------------------------------------------------------------
 # The die holds two rows of four copies. Its width is 4 w plus the west
-# cluster (10 um), three column channels (10 um) and the top column (22 um),
-# and its height is 2 h plus the middle and north channels (12 um each).
-# A die of 1.4 : 1 then gives h = (4 w + 62) / 2.8 - 12, and w follows from
-# w h = core area.
-set row_extra    62.0
-set column_extra 24.0
+# strip (10 um), three column channels (10 um), the top column and a 0.2 um
+# margin for the top's 192 nm grid. The top column (43.4 um) is the top
+# floorplan's, sized from about 30,000 top cells. Its height is 2 h plus the
+# south strip (4 um) and the middle and north channels (12 um each). A die
+# of 1.4 : 1 and w h = core area then give
+#   4 w + 83.6 = 1.4 (2 h + 28),  so  4 w^2 + (83.6 - 39.2) w - 2.8 A = 0.
+set row_extra    [expr {10.0 + 3 * 10.0 + 43.4 + 0.2}]
+set column_extra [expr {4.0 + 12.0 + 12.0}]
 set die_ratio    1.4
-set a [expr {4.0 / (2.0 * $die_ratio)}]
-set b [expr {$row_extra / (2.0 * $die_ratio) - $column_extra / 2.0}]
-set width  [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
+set a 4.0
+set b [expr {$row_extra - $die_ratio * $column_extra}]
+set c [expr {-2.0 * $die_ratio * $core_area}]
+set width  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-# The four SRAMs stand side by side along the south edge with 14 um of rows
-# in front of each of the three pin-facing channels (macros.tcl), which sets
-# a least width. The utilization is kept, so the height gives way.
-set channel 14.0
+# The four SRAMs stand side by side along the south edge with a channel of
+# rows in front of each of the three pin edges (macros.tcl). A channel must
+# hold the hold buffers of the SRAM inputs beside their pins (about five an
+# input, 2 um of row), the SRAM-side stations and the 2 um keep-out.
+set channel $::env(PART_MACRO_CHANNEL)
 set row_width [expr {$macro_width + 3 * $channel + 1.0}]
 set aspect_width $width
 set width  [expr {max($width, $row_width)}]
@@ -86,13 +90,14 @@ puts [format "  standard cells     %6d   %8.1f um2" $cell_count $cell_area]
 puts [format "  scan swap          %6d   %8.1f um2 more" $flop_count $scan_area]
 puts [format "  macros                      %8.1f um2" $macro_area]
 puts [format "  core area          %8.1f / %.2f = %8.1f um2" $placed_area $utilization $core_area]
-puts [format "  die 1.4 : 1        w = %.2f um, h = (4 w + %.0f) / 2.8 - 12" $aspect_width $row_extra]
-puts [format "  SRAM row           %.2f + 3 x %.0f + 1 = %.2f um least width" $macro_width $channel $row_width]
+puts [format "  die 1.4 : 1        4 w + %.1f = 1.4 (2 h + %.0f), w h = A: w = %.2f um" \
+    $row_extra $column_extra $aspect_width]
+puts [format "  SRAM row           %.2f + 3 x %.1f + 1 = %.2f um least width" $macro_width $channel $row_width]
 puts [format "  w, h               %.2f um, %.2f um = %.1f um2 / w" $width $height $core_area]
 puts [format "  die                %.3f x %.3f um" $die_width $die_height]
 puts [format "  core               %.3f x %.3f um, utilization %.1f %%" \
     $core_width $core_height [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
-puts [format "  die of eight       %.1f x %.1f um, %.2f : 1" [expr {4 * $die_width + $row_extra}] \
+puts [format "  die of eight       %.1f x %.1f um, %.3f : 1" [expr {4 * $die_width + $row_extra}] \
     [expr {2 * $die_height + $column_extra}] \
     [expr {(4 * $die_width + $row_extra) / (2 * $die_height + $column_extra)}]]
 

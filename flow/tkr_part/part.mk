@@ -12,6 +12,7 @@ SURVIVORS   ?=
 PART_VARIANT = $(if $(SURVIVORS),survivors_$(SURVIVORS),base)
 PART_RESULTS = $(PART_WORK)/results/asap7/tkr_part/$(PART_VARIANT)
 PART_REPORTS = $(PART_WORK)/reports/asap7/tkr_part/$(PART_VARIANT)
+PART_LOGS    = $(PART_WORK)/logs/asap7/tkr_part/$(PART_VARIANT)
 PART_STAMPS  = $(PART_WORK)/stamps/$(PART_VARIANT)
 PART_PACKAGE = $(PART_WORK)/rtl/$(PART_VARIANT)/tkr_pkg.sv
 
@@ -25,7 +26,8 @@ PART_STAGE   = $(call stage,$(PART_STAMPS),$(1),$(2))
 PART_FLOW    = flow/tkr_part
 
 .PHONY: part-package part-synth part-floorplan part-gpl part-place part-cts \
-        part-report part-sweep part-early ci-part
+        part-grt part-route part-final part-eco part-views part-views-early \
+        part-views-floorplan part-report part-sweep part-early ci-part
 
 # ----------------------------------------------------------------------------
 # Run-time package
@@ -80,17 +82,120 @@ part-cts: part-place
 	    $(PART_ORFS) do-cts
 	$(MAKE) --no-print-directory part-report PART_REPORT_STAGE=4_cts PART_REPORT_AFTER=cts
 
+part-grt: part-cts
+	$(call PART_STAGE,grt,cts) \
+	    --input $(PART_FLOW)/route.mk $(PART_FLOW)/fastroute.tcl \
+	    --output $(PART_RESULTS)/5_1_grt.odb -- \
+	    $(PART_ORFS) do-5_1_grt
+	$(PYTHON) flow/common/check_route.py grt $(PART_LOGS)/5_1_grt.log
+	$(MAKE) --no-print-directory part-report PART_REPORT_STAGE=5_1_grt PART_REPORT_AFTER=grt
+
+part-route: part-grt
+	$(call PART_STAGE,route,grt) \
+	    --output $(PART_RESULTS)/5_route.odb -- \
+	    $(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PYTHON) flow/common/check_route.py route $(PART_LOGS)/5_2_route.log
+
+# Fill, extraction, the final netlist and the GDS. The report reads the
+# extracted parasitics at each corner.
+part-final: part-route
+	$(call PART_STAGE,final,route) \
+	    --output $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef \
+	             $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.gds -- \
+	    $(PART_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory part-report PART_REPORT_STAGE=6_final PART_REPORT_AFTER=final \
+	    PART_REPORT_SPEF=$(PART_RESULTS)/6_final.spef
+
+# The last few setup and hold misses of the extracted partition are
+# repaired on the routed database (eco.tcl), in a flow variant of its own
+# whose final report extracts the result afresh.
+PART_ECO_VARIANT  = $(PART_VARIANT)_eco
+PART_ECO_RESULTS  = $(PART_WORK)/results/asap7/tkr_part/$(PART_ECO_VARIANT)
+PART_ECO_REPORTS  = $(PART_WORK)/reports/asap7/tkr_part/$(PART_ECO_VARIANT)
+PART_ECO_ORFS     = $(call orfs,$(PART_CONFIG),$(PART_WORK),$(PART_ECO_VARIANT)) \
+                    PART_VERILOG='$(PART_VERILOG)'
+PART_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_FLOOR=50 \
+                    ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEP=10 ECO_SETUP_COST=30
+
+part-eco: part-final
+	$(call PART_STAGE,eco,final) \
+	    --input $(PART_FLOW)/eco.tcl --setting "$(PART_ECO_SETTINGS)" \
+	    --output $(PART_ECO_RESULTS)/6_1_fill.odb -- \
+	    $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(PART_FLOW)/eco.tcl \
+	        ECO_RESULTS=$(PART_ECO_RESULTS) $(PART_ECO_SETTINGS) RUN_LOG_NAME_STEM=6_eco
+	@mkdir -p $(PART_WORK)/logs/asap7/tkr_part/$(PART_ECO_VARIANT) $(PART_ECO_REPORTS)
+	$(call PART_STAGE,eco_final,eco) \
+	    --output $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.spef \
+	             $(PART_ECO_RESULTS)/6_final.v $(PART_ECO_RESULTS)/6_final.gds -- \
+	    $(PART_ECO_ORFS) do-6_report do-gds
+	$(call PART_STAGE,report_eco,eco_final) \
+	    --input flow/common/report.tcl \
+	    --output $(PART_ECO_REPORTS)/6_final_summary.txt -- \
+	    $(PART_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report.tcl \
+	        REPORT_STAGE=6_final REPORT_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
+	        RUN_LOG_NAME_STEM=6_final_summary
+	@cat $(PART_ECO_REPORTS)/6_final_summary.txt
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Each Liberty view is written in a session with only its own corner loaded.
+PART_VIEWS = $(PART_WORK)/views
+
+# $(call part_view,SOURCE,CORNER,ABSTRACT,SPEF,RESULTS) writes one corner's
+# view of SOURCE.odb in RESULTS.
+part_view = $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(PART_FLOW)/views.tcl \
+            CORNERS=$(2) VIEW_SOURCE=$(1) VIEW_DIR=$(PART_VIEWS) \
+            VIEW_ABSTRACT=$(3) VIEW_SPEF=$(4) VIEW_RESULTS=$(or $(5),$(PART_RESULTS)) \
+            RUN_LOG_NAME_STEM=views_$(1)_$(2)
+
+part-views-floorplan: part-floorplan
+	@mkdir -p $(PART_VIEWS)
+	$(call part_view,2_floorplan,slow,1,)
+	$(call part_view,2_floorplan,typ,0,)
+	$(call part_view,2_floorplan,fast,0,)
+
+# The early GDS is streamed from a DEF of the placed tree in a flow variant
+# of its own, whose merge step reads it under the final name.
+PART_EARLY_ORFS = $(call orfs,$(PART_CONFIG),$(PART_WORK),$(PART_VARIANT)_early) \
+                  PART_VERILOG='$(PART_VERILOG)'
+PART_EARLY_DEF  = $(PART_WORK)/results/asap7/tkr_part/$(PART_VARIANT)_early/6_final.def
+
+part-views-early: part-cts
+	@mkdir -p $(PART_VIEWS)
+	$(call part_view,4_cts,slow,1,) VIEW_DEF=$(PART_EARLY_DEF)
+	$(call part_view,4_cts,typ,0,)
+	$(call part_view,4_cts,fast,0,)
+	@mkdir -p $(PART_WORK)/logs/asap7/tkr_part/$(PART_VARIANT)_early
+	$(PART_EARLY_ORFS) do-klayout_tech do-klayout do-gds-merged
+	cp $(dir $(PART_EARLY_DEF))6_1_merged.gds $(PART_VIEWS)/tkr_part.gds
+
+# The final views come from the repaired database. ASAP7 has one set of
+# extraction rules, so the slow and fast parasitics of the flat timing are
+# the same extraction.
+part-views: part-eco
+	@mkdir -p $(PART_VIEWS)
+	$(call part_view,6_final,slow,1,$(PART_ECO_RESULTS)/6_final.spef,$(PART_ECO_RESULTS))
+	$(call part_view,6_final,typ,0,$(PART_ECO_RESULTS)/6_final.spef,$(PART_ECO_RESULTS))
+	$(call part_view,6_final,fast,0,$(PART_ECO_RESULTS)/6_final.spef,$(PART_ECO_RESULTS))
+	cp $(PART_ECO_RESULTS)/6_final.gds  $(PART_VIEWS)/tkr_part.gds
+	cp $(PART_ECO_RESULTS)/6_final.v    $(PART_VIEWS)/tkr_part.v
+	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_VIEWS)/tkr_part_slow.spef
+	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_VIEWS)/tkr_part_fast.spef
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 PART_REPORT_STAGE ?= 3_place
 PART_REPORT_AFTER ?= place
+PART_REPORT_SPEF  ?=
 part-report:
 	$(call PART_STAGE,report_$(PART_REPORT_STAGE),$(PART_REPORT_AFTER)) \
 	    --input flow/common/report.tcl \
 	    --output $(PART_REPORTS)/$(PART_REPORT_STAGE)_summary.txt -- \
 	    $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report.tcl \
-	        REPORT_STAGE=$(PART_REPORT_STAGE) RUN_LOG_NAME_STEM=$(PART_REPORT_STAGE)_summary
+	        REPORT_STAGE=$(PART_REPORT_STAGE) REPORT_SPEF=$(PART_REPORT_SPEF) \
+	        RUN_LOG_NAME_STEM=$(PART_REPORT_STAGE)_summary
 	@cat $(PART_REPORTS)/$(PART_REPORT_STAGE)_summary.txt
 
 # Cell counts for each accepted number of survivors

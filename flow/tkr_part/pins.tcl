@@ -93,17 +93,35 @@ foreach {group prefixes fields} $edge_groups {
     }
 }
 
-set slots [edge_slots 1.0 [expr {$die_height - 1.0}] $core_y]
+# Each position carries one wire across the partition. Beside the weight
+# banks only M6 is left for it (the SRAMs block M1 to M4), so that band
+# takes PART_SRAM_BAND_SHARE of its M6 tracks and the rest stand above it.
+# The banks stand on the first multiple of 2.16 um in the core (macros.tcl).
+set sram_master [[ord::get_db] findMaster fakeram_256x128]
+set sram_y [expr {ceil($core_y / 2.16 - 1e-6) * 2.16}]
+set band_top [expr {$sram_y + [ord::dbu_to_microns [$sram_master getHeight]] + $::env(MACRO_ROWS_HALO_Y)}]
+set low_slots  [edge_slots 1.0 $band_top $core_y]
+set high_slots [edge_slots $band_top [expr {$die_height - 1.0}] $core_y]
+
 set count [llength $positions]
-if {$count > [llength $slots]} {
-    error "pins.tcl: $count edge positions need more than [llength $slots] tracks"
+set low_count [expr {int(($band_top - 1.0) / 0.064 * $::env(PART_SRAM_BAND_SHARE))}]
+set high_count [expr {$count - $low_count}]
+if {$low_count > [llength $low_slots] || $high_count > [llength $high_slots]} {
+    error "pins.tcl: $count edge positions need more than [llength $low_slots] +\
+        [llength $high_slots] tracks"
 }
-puts "pins.tcl: $count positions on [llength $slots] free M4 and M6 tracks of each side edge"
+puts [format "pins.tcl: %d positions below %.2f um on %d tracks, %d above on %d tracks" \
+    $low_count $band_top [llength $low_slots] $high_count [llength $high_slots]]
 
 set placed 0
 for {set position 0} {$position < $count} {incr position} {
     lassign [lindex $positions $position] prefixes name width index slot
-    set track [lindex $slots [expr {int(($position + 0.5) * [llength $slots] / $count)}]]
+    if {$position < $low_count} {
+        set track [lindex $low_slots [expr {int(($position + 0.5) * [llength $low_slots] / $low_count)}]]
+    } else {
+        set track [lindex $high_slots [expr {int(($position - $low_count + 0.5) * \
+            [llength $high_slots] / $high_count)}]]
+    }
     lassign $track y layer
     foreach prefix $prefixes x [list 0.0 $die_width] {
         # Slot-wide fields are one port bit per slot, the rest are slices.

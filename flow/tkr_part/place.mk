@@ -10,6 +10,7 @@ export TNS_END_PERCENT       = 100
 export SCAN_IN_PINS          = scan_in[0] scan_in[1]
 export SCAN_OUT_PINS         = scan_out[0] scan_out[1]
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_NO_END     = rst_n_q*
 
 # Supply connectivity of every cell, once the cells are on rows
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_supply.tcl

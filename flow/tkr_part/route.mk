@@ -1,0 +1,26 @@
+# ============================================================================
+# route.mk
+# Routing, final and view settings of tkr_part
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Without -allow_congestion the router stops on any overflow left after its
+# congestion iterations, so detailed routing starts only from a clean map.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# The floorplan stores the platform's layer reserves in the database, so the
+# partition's own are set again just before routing.
+export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/fastroute.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# One corner is loaded in each view session, so typical gets a list too.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,64 @@
+# ============================================================================
+# views.tcl
+# Abstract and timing view of one corner
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+    error "views.tcl: one corner per session, got '$corner'"
+}
+set source $::env(VIEW_SOURCE)
+set views  $::env(VIEW_DIR)
+read_db $::env(VIEW_RESULTS)/$source.odb
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+source $::env(LAYER_PARASITICS_FILE)
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
+proc load_parasitics {spef} {
+    if {$spef ne ""} {
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
+}
+load_parasitics $spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# write_timing_model adds the clock port's driving cell to every arc, so the
+# SDC is read without it. The loads of the SDC are timed right only once the
+# parasitics are read after them.
+set ::clock_tree_built [expr {![regexp {^[12]_} $source]}]
+set ::env(PART_CLOCK_DRIVER) 0
+read_sdc $::env(PART_SDC)
+load_parasitics $spef
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_timing_model -library_name tkr_part_$corner -cell_name tkr_part \
+    $views/tkr_part_$corner.lib
+puts "views.tcl: $views/tkr_part_$corner.lib from $source.odb"
+
+if {$::env(VIEW_ABSTRACT)} {
+    write_abstract_lef -bloat_occupied_layers $views/tkr_part.lef
+    write_verilog -remove_cells [find_physical_only_masters] $views/tkr_part.v
+    puts "views.tcl: $views/tkr_part.lef and tkr_part.v from $source.odb"
+}
+if {[info exists ::env(VIEW_DEF)] && $::env(VIEW_DEF) ne ""} {
+    file mkdir [file dirname $::env(VIEW_DEF)]
+    write_def $::env(VIEW_DEF)
+}

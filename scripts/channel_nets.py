@@ -3,18 +3,21 @@
 # channel_nets.py
 # Top-level nets in the channels against their tracks
 # ============================================================================
-"""List the nets of the placed top in each channel and hold them under 60% of
-the channel's M4 and M6 tracks.
+"""List the nets of the top in each channel and hold them under 60% of the
+channel's M4 and M6 tracks.
 
-    openroad -python -exit -no_init scripts/channel_nets.py --odb 3_place.odb \\
-        --setup flow/tkr_top/setup.tcl --out flow/tkr_top/channel_nets.rst
+    openroad -python -exit -no_init scripts/channel_nets.py --odb 5_1_grt.odb \\
+        --guides route.guide --setup flow/tkr_top/setup.tcl --out flow/tkr_top/channel_nets.rst
 
 The middle channel serves the south row and the north channel the north row.
-A net runs along a channel from its westmost to its eastmost terminal there,
-and enters it where its other terminals reach the channel: at the top column,
-at the west strip, or up a column channel. Column channels are crossed by the
-partition feedthroughs on M4 and M6 at the height of their pins. Exit status 1
-if any channel passes the limit or the database can't be read.
+With --guides, a net runs along a channel where the global route gave it a
+horizontal guide (M2, M4 or M6) inside the channel. Without, the placed
+design is read: a net runs along a channel from its westmost to its eastmost
+terminal there, and enters it where its other terminals reach the channel
+(at the top column, at the west strip, or up a column channel). Column
+channels are crossed by the partition feedthroughs on M4 and M6 at the height
+of their pins. Exit status 1 if any channel passes the limit or a file can't
+be read.
 """
 
 import argparse
@@ -100,6 +103,22 @@ class Floorplan:
         return x
 
 
+def read_guides(path, scale):
+    """Horizontal guide boxes of each net, in um: {net: [(layer, x0, y0, x1, y1)]}."""
+    guides = {}
+    net = None
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 1 and words[0] not in ("(", ")"):
+            net = words[0]
+        elif len(words) == 5 and words[4] in ("M2", "M4", "M6"):
+            x0, y0, x1, y1 = (int(value) / scale for value in words[:4])
+            guides.setdefault(net, []).append((words[4], x0, y0, x1, y1))
+    if not guides:
+        sys.exit(f"channel_nets: no horizontal guides in {path}")
+    return guides
+
+
 def terminals(net, plan):
     found = []
     for iterm in net.getITerms():
@@ -130,6 +149,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--guides", help="route.guide of the global route of the same database")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -141,6 +161,9 @@ def main():
     setup = read_setup(args.setup)
     pitch = {layer: tech.findLayer(layer).getPitch() / plan.scale for layer in ("M4", "M6")}
     strap = 2 * setup["m6_width"] + setup["m6_spacing"]
+    if args.guides and not pathlib.Path(args.guides).is_file():
+        sys.exit(f"channel_nets: cannot read {args.guides}")
+    guides = read_guides(args.guides, plan.scale) if args.guides else None
 
     # Runs along the horizontal channels, and crossings of the column channels
     runs = {band: [] for band in plan.bands}
@@ -160,17 +183,28 @@ def main():
         for band in plan.bands:
             inside = [point["x"] for point in points if plan.band_of(point["x"], point["y"]) == band
                       or (point["edge"] == "north" and plan.band_of(point["x"], point["y"] + 0.5) == band)]
-            if not inside:
-                continue
-            outside = [plan.entry(point["x"]) for point in points
-                       if plan.band_of(point["x"], point["y"]) != band and point["edge"] != "north"]
-            outside += [plan.entry(point["x"]) for point in points
-                        if point["edge"] == "north" and plan.band_of(point["x"], point["y"] + 0.5) != band]
-            xs = inside + outside
-            low, high = min(xs), max(xs)
-            if high - low < 1e-3:
-                continue
-            runs[band].append((low, high, group, layer))
+            if guides is not None:
+                band_low, band_high = plan.bands[band]
+                spans = [(box[1], box[3], box[0]) for box in guides.get(net.getName(), [])
+                         if box[2] < band_high and box[4] > band_low and box[3] - box[1] > 1e-3]
+                for low, high, used in spans:
+                    runs[band].append((low, high, group, used, net.getName()))
+                if not spans:
+                    continue
+                low = min(span[0] for span in spans)
+                high = max(span[1] for span in spans)
+            else:
+                if not inside:
+                    continue
+                outside = [plan.entry(point["x"]) for point in points
+                           if plan.band_of(point["x"], point["y"]) != band and point["edge"] != "north"]
+                outside += [plan.entry(point["x"]) for point in points
+                            if point["edge"] == "north" and plan.band_of(point["x"], point["y"] + 0.5) != band]
+                xs = inside + outside
+                low, high = min(xs), max(xs)
+                if high - low < 1e-3:
+                    continue
+                runs[band].append((low, high, group, layer, net.getName()))
             if channel_pins:
                 direction = "both"
                 if driver is not None:
@@ -188,7 +222,8 @@ def main():
                 crossings[index] = crossings.get(index, 0) + 1
 
     # Worst cross-section of each horizontal channel
-    lines = [f".. Generated by scripts/channel_nets.py from {os.path.relpath(args.odb)}; do not edit.", ""]
+    source = os.path.relpath(args.odb) + (f" and {os.path.relpath(args.guides)}" if args.guides else "")
+    lines = [f".. Generated by scripts/channel_nets.py from {source}; do not edit.", ""]
     summary = []
     failed = []
     for band, (low_y, high_y) in plan.bands.items():
@@ -197,20 +232,23 @@ def main():
         worst, worst_x, worst_groups = 0, 0.0, {}
         x = plan.west
         while x <= plan.east:
-            crossing = [run for run in runs[band] if run[0] <= x <= run[1]]
+            crossing = {}
+            for run in runs[band]:
+                if run[0] <= x <= run[1]:
+                    crossing.setdefault(run[4], run)
             if len(crossing) > worst:
                 worst, worst_x = len(crossing), x
                 worst_groups = {}
-                for run in crossing:
+                for run in crossing.values():
                     worst_groups.setdefault((run[2], run[3]), 0)
                     worst_groups[(run[2], run[3])] += 1
             x += 0.5
         used = {layer: sum(count for (group, each), count in worst_groups.items() if each == layer)
-                for layer in ("M4", "M6")}
+                for layer in ("M2", "M4", "M6")}
         share = worst / (tracks["M4"] + tracks["M6"])
         summary.append((f"{band} channel", f"{height:.2f}", f"x = {worst_x:.1f}", tracks["M4"], tracks["M6"],
-                        used["M4"], used["M6"], worst, share))
-        if share > LIMIT or any(used[layer] > tracks[layer] for layer in used):
+                        used["M2"], used["M4"], used["M6"], worst, share))
+        if share > LIMIT or any(used[layer] > tracks[layer] for layer in tracks):
             failed.append(f"{band} channel")
         print(f"channel_nets: {band} channel, worst at x = {worst_x:.1f} um: "
               + ", ".join(f"{group} {count} on {layer}" for (group, layer), count in sorted(worst_groups.items())))
@@ -219,17 +257,20 @@ def main():
         tracks = {"M4": int((high - low) / pitch["M4"]), "M6": int((high - low) / pitch["M6"])}
         share = count / (tracks["M4"] + tracks["M6"])
         summary.append((f"column channel u_part_{index} to u_part_{index + 1}", f"{high - low:.2f}", "crossing",
-                        tracks["M4"], tracks["M6"], "", "", count, share))
+                        tracks["M4"], tracks["M6"], "", "", "", count, share))
         if share > LIMIT:
             failed.append(f"column channel after u_part_{index}")
 
-    lines += ["Channel use is taken at the worst cross-section of each channel and must stay under 60% of",
-              "its M4 and M6 tracks. The middle and north channels each lose one M6 supply pair.", "",
+    basis = ("the global route's horizontal guides" if args.guides
+             else "the placed terminals, on the planned layer of each group")
+    lines += ["Channel use is taken at the worst cross-section of each channel, from " + basis + ",",
+              "and must stay under 60% of its M4 and M6 tracks. The middle and north channels each lose",
+              "one M6 supply pair.", "",
               ".. list-table::", "   :header-rows: 1", "",
               "   * - Channel", "     - Track span (um)", "     - Section", "     - M4 tracks", "     - M6 tracks",
-              "     - Nets on M4", "     - Nets on M6", "     - Nets", "     - Use"]
+              "     - Nets on M2", "     - Nets on M4", "     - Nets on M6", "     - Nets", "     - Use"]
     for row in summary:
-        lines += [f"   * - {row[0]}"] + [f"     - {value}" for value in row[1:8]] + [f"     - {100 * row[8]:.0f}%"]
+        lines += [f"   * - {row[0]}"] + [f"     - {value}" for value in row[1:9]] + [f"     - {100 * row[9]:.0f}%"]
     lines += ["", "Each channel net of a partition is listed by bus, with its direction along the channel and",
               "its planned layer.", "", ".. list-table::", "   :header-rows: 1", "",
               "   * - Channel", "     - Partition", "     - Bus", "     - Group", "     - Nets", "     - Direction",
@@ -240,7 +281,7 @@ def main():
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
 
     for row in summary:
-        print(f"channel_nets: {row[0]}: {row[7]} nets, {100 * row[8]:.0f}% of {row[3]} M4 and {row[4]} M6 tracks")
+        print(f"channel_nets: {row[0]}: {row[8]} nets, {100 * row[9]:.0f}% of {row[3]} M4 and {row[4]} M6 tracks")
     if failed:
         print(f"channel_nets: FAIL, over {100 * LIMIT:.0f}% in {', '.join(failed)}")
         sys.exit(1)

@@ -77,8 +77,15 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/regions.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/channels.tcl
+export PRE_RESIZE_TCL       = $(TOP_DIR)/regions.tcl
 export PLACE_DENSITY        = 0.60
+
+# Routability inflation of the top column's cells (about 50%) spread its
+# logic over the middle and north channels, whose tracks carry the channel
+# nets. The column is sized with room for routing instead (floorplan.tcl),
+# and congestion is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT      = 100
 
 # The top's own two chains, stitched by location once the cells are placed
@@ -87,16 +94,8 @@ export SCAN_OUT_PINS         = scan_out[16] scan_out[17]
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock tree, routing and final views
 # ----------------------------------------------------------------------------
 
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export POST_CTS_TCL           = $(TOP_DIR)/clock_repair.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
-
-# ----------------------------------------------------------------------------
-# Final report
-# ----------------------------------------------------------------------------
-
-export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl
+include $(TOP_DIR)/cts.mk
+include $(TOP_DIR)/route.mk

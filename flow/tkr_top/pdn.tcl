@@ -78,10 +78,11 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # V6 and V7 arrays at the default pitch stand 34 nm apart, under the 45 nm
-# that the rule deck asks, and V8 arrays break the GDS wires check.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.080
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+# that the rule deck asks, and V8 arrays break the GDS wires check. Pitches
+# are given across and along each via array.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -89,4 +90,4 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -macro -name partitions -cells tkr_part -orient R0 -voltage_domains CORE \
     -halo [lrepeat 4 $partition_halo]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

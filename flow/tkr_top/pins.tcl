@@ -50,8 +50,8 @@ for {set partition 0} {$partition < 8} {incr partition} {
     }
 }
 
-# Handshake at mid height, beside the west cluster
-set middle [ord::dbu_to_microns [expr {($part_y(0) + $part_height + $part_y(4)) / 2}]]
+# Handshake beside the west cluster
+set middle [ord::dbu_to_microns $west_cluster_y]
 set names {act_valid act_first act_ready}
 for {set index 0} {$index < [llength $names]} {incr index} {
     set position [on_track [expr {$middle + ($index - 1) * 0.192}] {*}$track(M4)]

@@ -26,6 +26,9 @@ set core_inset           1.08
 set partition_halo       1.08
 set max_utilization      0.60
 
+# Fill entry region, and the gap left for it in the north channel
+set fill_entry_width     36.0
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -97,4 +100,9 @@ if {[$die dx] > 0} {
     set die_width [$die dx]
 }
 set north_row_top [expr {$part_y(4) + $part_height}]
+
+# The west cluster drives act_in_valid of both column-0 partitions, so it
+# and its handshake pins stand halfway between those pins.
+set valid_box [lindex [[lindex [[$part_master findMTerm {act_in_valid[0]}] getMPins] 0] getGeometry] 0]
+set west_cluster_y [expr {($part_y(0) + $part_y(4) + [$valid_box yMin] + [$valid_box yMax]) / 2}]
 set centre_channel_x [expr {($part_x(1) + $part_width + $part_x(2)) / 2}]

@@ -31,6 +31,8 @@ TOP_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_STAGE    = $(call stage,$(TOP_STAMPS),$(1),$(2))
 
 .PHONY: top-standin top-synth top-floorplan top-gpl top-place top-report \
+        top-cts top-grt top-route top-final top-eco top-stage-report \
+        top-congestion-map top-pictures \
         top-check top-check-bad top-channels top-pin-order top-bumps \
         top-early ci-top clean-top
 
@@ -69,6 +71,7 @@ top-floorplan: top-synth
 
 top-gpl: top-floorplan
 	$(call TOP_STAGE,gpl,floorplan) \
+	    --input $(TOP_FLOW)/channels.tcl $(TOP_FLOW)/groups.tcl \
 	    --output $(TOP_RESULTS)/3_3_place_gp.odb -- \
 	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -78,6 +81,79 @@ top-place: top-gpl
 	    --output $(TOP_RESULTS)/3_place.odb -- \
 	    $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(MAKE) --no-print-directory top-report
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+# Each stage keeps its database, so a change restarts the flow from the
+# first stage whose inputs changed.
+
+top-cts: top-place
+	$(call TOP_STAGE,cts,place) \
+	    --input $(TOP_FLOW)/cts.mk $(TOP_FLOW)/clock_repair.tcl \
+	            $(TOP_FLOW)/clock_figures.tcl \
+	    --output $(TOP_RESULTS)/4_cts.odb -- \
+	    $(TOP_ORFS) do-cts
+	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=4_cts TOP_REPORT_AFTER=cts
+
+# Global routing fails on any overflow that its congestion iterations leave
+top-grt: top-cts
+	$(call TOP_STAGE,grt,cts) \
+	    --input $(TOP_FLOW)/route.mk $(TOP_FLOW)/global_route.tcl \
+	    --output $(TOP_RESULTS)/5_1_grt.odb -- \
+	    $(TOP_ORFS) do-5_1_grt
+	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=5_1_grt TOP_REPORT_AFTER=grt
+	$(MAKE) --no-print-directory top-congestion-map
+
+top-route: top-grt
+	$(call TOP_STAGE,route,grt) \
+	    --output $(TOP_RESULTS)/5_route.odb -- \
+	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(call TOP_STAGE,final,route) \
+	    --input $(TOP_FLOW)/final_rc.tcl $(TOP_FLOW)/final_views.tcl $(TOP_VIEWS)/tkr_part.gds \
+	    --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v -- \
+	    $(TOP_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=6_final TOP_REPORT_AFTER=final
+
+# Last timing repairs on the routed database, written as 6_final of the
+# variant eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/tkr_top/eco
+top-eco: top-final
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(call TOP_STAGE,eco,final) \
+	    --input $(TOP_FLOW)/eco.tcl \
+	    --output $(TOP_ECO_RESULTS)/6_1_fill.odb -- \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	        ECO_RESULTS=$(TOP_ECO_RESULTS)
+
+# ----------------------------------------------------------------------------
+# Stage reports and pictures
+# ----------------------------------------------------------------------------
+TOP_REPORT_STAGE ?= 4_cts
+TOP_REPORT_AFTER ?= cts
+top-stage-report:
+	$(call TOP_STAGE,report_$(TOP_REPORT_STAGE),$(TOP_REPORT_AFTER)) \
+	    --input $(TOP_FLOW)/report_stage.tcl \
+	    --output $(TOP_REPORTS)/$(TOP_REPORT_STAGE)_summary.txt -- \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(TOP_FLOW)/report_stage.tcl \
+	        REPORT_STAGE=$(TOP_REPORT_STAGE) RUN_LOG_NAME_STEM=$(TOP_REPORT_STAGE)_summary
+	@cat $(TOP_REPORTS)/$(TOP_REPORT_STAGE)_summary.txt
+
+# The global route's congestion, drawn by the OpenROAD viewer
+top-congestion-map:
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run \
+	    RUN_SCRIPT=$(PROJECT_DIR)/$(TOP_FLOW)/congestion_map.tcl RUN_LOG_NAME_STEM=congestion_map \
+	    OPENROAD_CMD="openroad -gui -exit -no_init" \
+	    CONGESTION_PNG=$(PROJECT_DIR)/doc/img/tkr_top_congestion.png
+
+top-pictures:
+	$(TOP_ORFS) 3_place.odb.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP_RESULTS)/3_place.odb.def \
+	    -rd png_file=doc/img/tkr_top_place.png -rd lef_files="$(TOP_VIEWS)/tkr_part.lef"
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP_RESULTS)/6_final.def \
+	    -rd png_file=doc/img/tkr_top_route.png -rd lef_files="$(TOP_VIEWS)/tkr_part.lef"
 
 # ----------------------------------------------------------------------------
 # Placed timing, cells and congestion
@@ -106,9 +182,10 @@ top-check:
 top-check-bad:
 	bash tests/cases/floorplan_bad/run.sh
 
+# Channel use from the global route's guides
 top-channels:
-	openroad -python -exit -no_init scripts/channel_nets.py --odb $(TOP_RESULTS)/3_place.odb \
-	    --setup $(TOP_FLOW)/setup.tcl --out $(TOP_FLOW)/channel_nets.rst
+	openroad -python -exit -no_init scripts/channel_nets.py --odb $(TOP_RESULTS)/5_1_grt.odb \
+	    --guides $(TOP_RESULTS)/route.guide --setup $(TOP_FLOW)/setup.tcl --out $(TOP_FLOW)/channel_nets.rst
 
 top-pin-order:
 	$(PYTHON) $(TOP_FLOW)/pin_order.py --out $(TOP_FLOW)/east_pins.csv

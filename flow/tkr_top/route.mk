@@ -1,0 +1,28 @@
+# ============================================================================
+# route.mk
+# Routing and final settings of tkr_top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The global router's layer settings are read again here, since the flow
+# keeps those of the floorplan otherwise
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(TOP_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_views.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The partition's GDS is merged into the top's. Its SRAMs have no layout of
+# their own in the kit.
+
+export ADDITIONAL_GDS  = $(PART_VIEWS_USED)/tkr_part.gds
+export GDS_ALLOW_EMPTY = fake.*

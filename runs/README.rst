@@ -13,8 +13,19 @@ Run     Level        Stage reached          WNS      TNS        Hold    Overflow
 r01     ``tkr_part`` synthesis x 3          n/a      n/a        n/a     n/a       n/a   2,158-2,465   r01_survivors
 r02     ``tkr_part`` clock tree (4_cts)     +0.3     0          +6.5    n/a       n/a   3,402         r02_part_place
 r03     ``tkr_top``  detailed placement     -626.2   -107,122   -39.1   n/a       n/a   6,305         r03_top_place
-r04     both         RTL bench and mutants  n/a      n/a        n/a     n/a       n/a   n/a           r04_mutants
+r04     both         RTL bench, coverage,   n/a      n/a        n/a     n/a       n/a   n/a           r04_mutants
+                     mutants
+r05     ``tkr_part`` routed, ECO, views,    +7.1     0          +5.0    0         0     3,607         r05_part_route
+                     sign-off
+r06     ``tkr_top``  clock tree (4_cts),    -122.9   -1,823.5   -6.2    210       n/a   5,387         r06_top_route
+                     global route
+r07     both         own timing checks      -496.4   -7,277.9   -3.7    n/a       n/a   n/a           r07_own_checks
+r08     both         own simulations        n/a      n/a        n/a     n/a       n/a   n/a           r08_own_sims
 ======= ============ ====================== ======== ========== ======= ========= ===== ============= =================
 
-Area is the standard-cell area without macros. The top's figures rest on a
-stand-in view of the partition and are estimates.
+Area is the standard-cell area without macros. The figures of r03 rest on a
+stand-in view of the partition and are estimates. Those of r05 are sign-off's
+on the routed partition (DRC counts no marker beyond a stock block's). Those
+of r06 are the flow's after the clock tree, with the global-route overflow of
+the last global route, and those of r07 are flat timing of the routed
+partition with the top after its tree.

@@ -220,10 +220,38 @@ The reference of the flat cases passed all four sessions and the skew (setup
 ``slvt_share.py`` accepted ``garbled.v``, whose last connection is cut
 short. A statement with unbalanced brackets is now refused.
 
-8. Not run
+8. Routed partition with the top after its tree
+===============================================
+
+The flat run was repeated on the routed partition (its final views: netlist
+and SPEF from ``part-views``, commit 114a0b3) with the top's ``4_cts.odb``
+of run r06, whose netlist and estimated SPEF were written as in section 1::
+
+    make check-flat-timing check-skew -k CHECK_CPUS=14 CHECK_THREADS=1 \
+        CHECK_TOP_NETLIST=build/checks/routed/top_4_cts.v \
+        CHECK_TOP_SPEF_SS=build/checks/routed/top_4_cts.spef
+
+The summaries were::
+
+    flat timing  func   SS  setup  WNS    -496.4 ps  TNS      -7277.9 ps     171 failing endpoints   2316 stopped registers  FAIL
+    flat timing  func   FF  hold   WNS      -3.7 ps  TNS        -12.0 ps      10 failing endpoints   2316 stopped registers  FAIL
+    flat timing  shift  SS  setup  WNS     333.8 ps  TNS          0.0 ps       0 failing endpoints   2316 stopped registers  PASS
+    flat timing  shift  FF  hold   WNS      -3.7 ps  TNS        -12.0 ps      10 failing endpoints   2316 stopped registers  FAIL
+    clock skew   func   SS  skew  334.6 ps (limit 100)  setup  315.8  hold -334.6  spread  224.9 ps   2316 stopped registers  FAIL
+    clock skew   func   FF  skew  253.7 ps (limit 100)  setup  219.8  hold -253.7  spread  209.5 ps   2316 stopped registers  FAIL
+
+The top's parasitics are estimated from placement and its tree is not yet
+repaired, so these figures show the size of the problem and not a final
+result. The skew of 335 ps at SS is three times the limit. The top tree
+places each partition clock pin 60 ps after the top's mean on purpose, and
+the spread of arrivals is 225 ps across the two levels against 77 to 87 ps
+inside one partition, so the top's own tree and the planned offset are the
+first to be reworked.
+
+9. Not run
 ==========
 
-No figure here is from a routed database. Flat timing, skew, the SLVT share
+No figure here is from a routed top. Flat timing, skew, the SLVT share
 and the IR sum remain to be run on the final outputs with the defaults
 (``make check-flat-timing check-skew check-slvt check-ir``). Sign-off's own
 exports (``layout/final.v`` and ``parasitics/*.spef`` in each level's output

@@ -9,15 +9,16 @@ through a 16-bank crossbar. It is built as two levels: the partition
 `tkr_part`, hardened once and placed eight times with four SRAMs each, and the
 top `tkr_top`.
 
-<img src="doc/img/tkr_part_cts.png" width="260" alt="tkr_part after clock tree synthesis">
+<img src="doc/img/tkr_part_route.png" width="260" alt="tkr_part routed">
 
-`tkr_part` after clock tree synthesis (run r02): the ring pair to the west and
-the weight pair to the east along the south edge.
+`tkr_part` routed (run r05): the ring pair and the weight pair along the
+south edge, station logic above them.
 
-**The design is not signed off.** The RTL, testbench, specification and the
-partition flow to the clock tree are in place. Routing, views, the assembled
-top and every sign-off check beyond the function checks are still open, as
-`signoff/pending` lists.
+**The design is not signed off.** The RTL is frozen (specification,
+section 13). The partition is routed to GDS with its views, and its full
+sign-off run fails only on slew, clock slew and port skew, and static IR drop.
+The top is floorplanned on the routed partition views and taken through the
+clock tree; its routing and sign-off are open, as `signoff/pending` lists.
 
 ## Targets and results
 
@@ -27,18 +28,27 @@ and the commit that the run was made from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 64 channels a cycle | 64 | bench test=workload (RTL), r04, 9385852 |
-| First FP4 beat and side tile | fixed, at most 44 cycles | 41 for every token | bench, every run (RTL), r04, 9385852 |
-| Last gathered row | at most 52 cycles | 49 (all rows in one bank) | bench test=banks (RTL), r04, 9385852 |
-| Setup, partition (SS) | WNS >= 0 | +0.3 ps after the tree, estimated parasitics | r02, 5d78b62 |
-| Hold, partition (FF) | WNS >= 0 | +6.5 ps after the tree, estimated parasitics | r02, 5d78b62 |
-| Setup, top (SS) | WNS >= 0 | -626.2 ps placed, stand-in partition view | r03 |
-| Setup and hold, flat, both modes | met | not run | |
-| SLVT share | at most 28% a level | 16.5% partition (r02); 6.7% top (r03) | r02, r03 |
-| Clock skew across the hierarchy | at most 100 ps | not run | |
-| Static IR drop | at most 3% (1.0% + 2.0%) | not run | |
-| Partition cells | about 22,000 | 25,186 after the tree | r02 |
-| Top cells | about 17,000 | 44,578 placed | r03 |
+| Throughput | 64 channels a cycle | 64 | bench test=workload (RTL), r04, a9f7cd8 |
+| First FP4 beat and side tile | fixed, at most 44 cycles | 41 for every token | bench, every run (RTL), r04, a9f7cd8 |
+| Last gathered row | at most 52 cycles | 49 (all rows in one bank) | bench test=cases (RTL), r04, a9f7cd8 |
+| Coverage, lines and branches | 90% at each level | 100% and 100% at both levels | r04, a9f7cd8 |
+| Mutants, all and control | 26 of 30 and 14 of 20 | top 30 and 16, partition 30 and 20 | r04, a9f7cd8 |
+| Setup, partition (SS) | WNS >= 0 | +7.1 ps, sign-off, routed | r05, 114a0b3 |
+| Hold, partition (FF) | WNS >= 0 | +5.0 ps, sign-off, routed | r05, 114a0b3 |
+| Partition DRC | no class beyond a stock block's | 0 violations | r05, 114a0b3 |
+| Partition slew and clocks | 250 ps; clock slew 60 ps; port skew 44.4 ps | 444 ps (116 pins); 211 ps; 77 ps | r05, 114a0b3 |
+| Static IR drop, partition | at most 1.0% | 3.75% (VSS) | r05, 114a0b3 |
+| Setup, top (SS) | WNS >= 0 | -37.3 ps placed, -122.9 ps after the tree (flow, estimated parasitics) | r06, 554e826 |
+| Top global route overflow | 0 | 210 (last global route) | r06, 554e826 |
+| Setup and hold, flat, both modes | met | func -496.4 ps setup, -3.7 ps hold; top after its tree, estimated | r07 |
+| SLVT share | at most 28% a level | 12.0% partition (routed), 7.0% top (placed) | r05, r06 |
+| Clock skew across the hierarchy | at most 100 ps | 334.6 ps (SS); top after its tree, estimated | r07 |
+| Static IR drop, summed | at most 3% | not run, top not routed | r07 |
+| Scan shift through every chain | passes | partition routed and top after the tree: pass | r08 |
+| Four-state control outputs after reset | no X | none in 220 cycles | r08 |
+| Partition outline at 53% | die near 1.4:1 | 85.968 x 138.240 um; die 426.624 x 304.320 um, 129,830 um2, 1.402:1 | r05, r06 |
+| Partition cells | about 22,000 | 17,821 synthesized, 27,509 routed | r05 |
+| Top cells | about 17,000 | 29,535 synthesized, 37,684 placed | r06 |
 
 ## Layout of the repository
 
@@ -70,9 +80,16 @@ so a fresh checkout rebuilds only what changed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its checks, `signoff run --early` at both levels, and the floorplan check |
-| `make part-place` | `tkr_part` through detailed placement |
-| `make part-cts` | `tkr_part` through the clock tree |
-| `make top-place` | `tkr_top` through detailed placement |
+| `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the partition flow through global placement with its checks; `signoff run --early` at both levels; the top through placement on a stand-in view with the floorplan check and its bad inputs; the four-state simulation; every own check on its bad inputs |
+| `make part-views` | `tkr_part` to GDS with its ECO and its views in `build/part/views` |
+| `make top-final` | `tkr_top` to GDS on the partition views |
+| `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |
+| `make check-flat-timing check-skew check-slvt check-ir` | flat timing and skew across both levels, SLVT share, summed IR drop |
+| `make check-four-state check-scan-shift` | four-state simulation of the RTL, scan shift through every chain of the netlists |
+
+Each own check is shown to fail on its bad inputs by `make check-bad` and
+`make check-sim-bad`. Where the `signoff` command cannot judge an item, it
+stays in `signoff/pending` with a reason that starts with `tool:`; there is
+no such item now.
 
 `.ci/run` installs what CI needs and runs `make ci`.

@@ -17,7 +17,7 @@ r04     both         RTL bench, coverage,   n/a      n/a        n/a     n/a     
                      mutants
 r05     ``tkr_part`` routed, ECO, views,    +7.1     0          +5.0    0         0     3,607         r05_part_route
                      sign-off
-r06     ``tkr_top``  clock tree (4_cts),    -122.9   -1,823.5   -6.2    210       n/a   5,387         r06_top_route
+r06     ``tkr_top``  clock tree (4_cts),    -122.9   -1,823.5   -6.2    0         n/a   6,151         r06_top_route
                      global route
 r07     both         own timing checks      -496.4   -7,277.9   -3.7    n/a       n/a   n/a           r07_own_checks
 r08     both         own simulations        n/a      n/a        n/a     n/a       n/a   n/a           r08_own_sims
@@ -27,5 +27,5 @@ Area is the standard-cell area without macros. The figures of r03 rest on a
 stand-in view of the partition and are estimates. Those of r05 are sign-off's
 on the routed partition (DRC counts no marker beyond a stock block's). Those
 of r06 are the flow's after the clock tree, with the global-route overflow of
-the last global route, and those of r07 are flat timing of the routed
+the global route after the tree, and those of r07 are flat timing of the routed
 partition with the top after its tree.

@@ -18,7 +18,8 @@ south edge, station logic above them.
 section 13). The partition is routed to GDS with its views, and its full
 sign-off run fails only on slew, clock slew and port skew, and static IR drop.
 The top is floorplanned on the routed partition views and taken through the
-clock tree; its routing and sign-off are open, as `signoff/pending` lists.
+clock tree to a global route without overflow; its detailed routing, GDS and
+sign-off are open, as `signoff/pending` lists.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ and the commit that the run was made from.
 | Partition slew and clocks | 250 ps; clock slew 60 ps; port skew 44.4 ps | 444 ps (116 pins); 211 ps; 77 ps | r05, 114a0b3 |
 | Static IR drop, partition | at most 1.0% | 3.75% (VSS) | r05, 114a0b3 |
 | Setup, top (SS) | WNS >= 0 | -37.3 ps placed, -122.9 ps after the tree (flow, estimated parasitics) | r06, 554e826 |
-| Top global route overflow | 0 | 210 (last global route) | r06, 554e826 |
+| Top global route overflow | 0 | 0 after the tree (210 with the fill stations in the north channel) | r06, 554e826 |
 | Setup and hold, flat, both modes | met | func -496.4 ps setup, -3.7 ps hold; top after its tree, estimated | r07 |
 | SLVT share | at most 28% a level | 12.0% partition (routed), 7.0% top (placed) | r05, r06 |
 | Clock skew across the hierarchy | at most 100 ps | 334.6 ps (SS); top after its tree, estimated | r07 |

@@ -123,6 +123,10 @@ Register arrival (SS)      n/a              n/a              882.8
 Register spread (SS)       n/a              n/a              183.9
 ========================== ================ ================ ================
 
+The merger loop was timed on the stand-in placement before the last RTL
+changes: its worst path (level-2 take to the root's take, inside the
+one-cycle loop) is 777 ps with 11 logic levels over 122 um, +60.7 ps at SS.
+
 Not done
 ========
 

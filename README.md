@@ -41,15 +41,15 @@ and the commit that the run was made from.
 | Static IR drop, partition | at most 1.0% | 3.75% (VSS) | r05, 114a0b3 |
 | Setup, top (SS) | WNS >= 0 | -37.3 ps placed, -122.9 ps after the tree (flow, estimated parasitics) | r06, 554e826 |
 | Top global route overflow | 0 | 0 after the tree (210 with the fill stations in the north channel) | r06, 554e826 |
-| Setup and hold, flat, both modes | met | func -496.4 ps setup, -3.7 ps hold; top after its tree, estimated | r07 |
-| SLVT share | at most 28% a level | 12.0% partition (routed), 7.0% top (placed) | r05, r06 |
-| Clock skew across the hierarchy | at most 100 ps | 334.6 ps (SS); top after its tree, estimated | r07 |
-| Static IR drop, summed | at most 3% | not run, top not routed | r07 |
-| Scan shift through every chain | passes | partition routed and top after the tree: pass | r08 |
-| Four-state control outputs after reset | no X | none in 220 cycles | r08 |
-| Partition outline at 53% | die near 1.4:1 | 85.968 x 138.240 um; die 426.624 x 304.320 um, 129,830 um2, 1.402:1 | r05, r06 |
-| Partition cells | about 22,000 | 17,821 synthesized, 27,509 routed | r05 |
-| Top cells | about 17,000 | 29,535 synthesized, 37,684 placed | r06 |
+| Setup and hold, flat, both modes | met | func -496.4 ps setup, -3.7 ps hold; top after its tree, estimated | r07, 554e826 |
+| SLVT share | at most 28% a level | 12.0% partition (routed), 7.0% top (placed) | r05, 114a0b3; r06, 554e826 |
+| Clock skew across the hierarchy | at most 100 ps | 334.6 ps (SS); top after its tree, estimated | r07, 554e826 |
+| Static IR drop, summed | at most 3% | not run, top not routed; partition alone 3.75% | r05, 114a0b3 |
+| Scan shift through every chain | passes | partition routed and top after the tree: pass | r08, 114a0b3 |
+| Four-state control outputs after reset | no X | none in 220 cycles | r08, 777bd2b |
+| Partition outline at 53% | die near 1.4:1 | 85.968 x 138.240 um; die 426.624 x 304.320 um, 129,830 um2, 1.402:1 | r05, 114a0b3; r06, 554e826 |
+| Partition cells | about 22,000 | 17,821 synthesized, 27,509 routed | r05, 114a0b3 |
+| Top cells | about 17,000 | 29,535 synthesized, 37,684 placed | r06, 554e826 |
 
 ## Layout of the repository
 

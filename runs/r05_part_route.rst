@@ -118,7 +118,8 @@ Router violations       n/a        n/a        n/a        0          0
 ======================= ========== ========== ========== ========== ==========
 
 The hold figure includes the 8 ps hold uncertainty, and the ECO leaves 5 ps
-above it for flat timing.
+above it for flat timing. Detailed placement (``3_place``) of this outline read
+-12.6 ps setup at SS with an ideal clock, within the 44 ps allowed there.
 
 4. Views
 ========

@@ -115,6 +115,16 @@ if {$mode eq "flow"} {
     set_multicycle_path -hold 4 -from [get_ports {scan_en scan_in[*]}]
 }
 
+if {$mode eq "func"} {
+    # Mode func holds scan_en at 0, so every scan flop loads D and no value
+    # on scan_in reaches a register. scan_in reaches nothing but SI pins of
+    # scan flops and the partitions' scan_in pins, and every SE pin is driven
+    # from scan_en through buffers alone: scripts/scan_shift.py proves both
+    # on each final netlist (check-scan-shift), and fails on a netlist with
+    # one D driven from scan_in (check-sim-bad). Mode shift times these paths.
+    set_false_path -from [get_ports {scan_in[*]}]
+}
+
 if {$mode ne "shift"} {
     # scan_out is sampled only while shifting at 5 ns, which mode shift times.
     # In the other modes the last flop of a chain still drives it every cycle,

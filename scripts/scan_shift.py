@@ -262,6 +262,11 @@ class Graph:
     def net(self, instance, pin):
         return self.outputs.get((instance, pin))
 
+    def net_of(self, instance, pin):
+        """The net on any pin of an instance."""
+        net = self.module.instances[instance][1].get(pin)
+        return None if net is None else self.find(net)
+
     def scan_flops(self):
         return [name for name, (master, _) in self.module.instances.items() if SCAN_FLOP.match(master)]
 
@@ -288,6 +293,53 @@ class Graph:
                     if output is not None:
                         pending.append((output, parity ^ bool(INVERTING.match(master))))
         return found
+
+
+def scan_port_loads(graph, chain_count):
+    """Every load that scan_in and scan_en reach. Returns the problems found.
+
+    Mode func holds scan_en at 0 and takes scan_in out of timing
+    (tkr_top.sdc). That holds only where each scan_in bit reaches nothing
+    but SI pins of scan flops (or the scan_in pins of a partition), through
+    buffers and inverters, and where every scan flop's SE pin is driven from
+    scan_en the same way, so that SE = 0 selects D."""
+    problems = []
+    module = graph.module
+    for chain in range(chain_count):
+        pending = [graph.find(f"scan_in[{chain}]")]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in graph.loads.get(net, []):
+                master = module.instances[instance][0]
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    continue
+                if master == "tkr_part" and pin.startswith("scan_in["):
+                    continue
+                if SINGLE_INPUT.match(master):
+                    output = graph.net(instance, "Y")
+                    if output is not None:
+                        pending.append(output)
+                    continue
+                problems.append(f"scan_in[{chain}] reaches {pin} of {instance} ({master}), not an SI pin")
+    enable = graph.find("scan_en")
+    drivers = {net: instance for (instance, pin), net in graph.outputs.items()}
+    for name in graph.scan_flops():
+        net = graph.net_of(name, "SE")
+        for _ in range(64):
+            if net is None or net == enable or net not in drivers:
+                break
+            driver = drivers[net]
+            master = module.instances[driver][0]
+            if not SINGLE_INPUT.match(master) or INVERTING.match(master):
+                break
+            net = graph.net_of(driver, "A")
+        if net != enable:
+            problems.append(f"SE of {name} is not driven from scan_en through buffers")
+    return problems
 
 
 def trace_chains(graph, chain_count, part_chains=None):
@@ -573,6 +625,10 @@ def main():
         part_graph = Graph(part, directions)
         part_chains, found = trace_chains(part_graph, 2)
         problems += [f"tkr_part: {problem}" for problem in found]
+        found = scan_port_loads(part_graph, 2)
+        problems += [f"tkr_part: {problem}" for problem in found]
+        if not found:
+            say("tkr_part: scan_in reaches only SI pins, and every SE comes from scan_en")
         part_report = read_chain_report(args.part_chains) if args.part_chains else None
         problems += check_chains("tkr_part", part_chains, part_report, 0)
         chains = part_chains
@@ -583,6 +639,10 @@ def main():
             top_graph = Graph(top, directions)
             chains, found = trace_chains(top_graph, 18, part_chains)
             problems += [f"tkr_top: {problem}" for problem in found]
+            found = scan_port_loads(top_graph, 18)
+            problems += [f"tkr_top: {problem}" for problem in found]
+            if not found:
+                say("tkr_top: scan_in reaches only SI and partition scan_in pins, and every SE comes from scan_en")
             top_report = read_chain_report(args.top_chains) if args.top_chains else None
             problems += check_chains("tkr_top", chains[16:], top_report, 16)
             for index in range(16):

@@ -47,7 +47,8 @@ check-scan-shift-top:
 # ----------------------------------------------------------------------------
 # Each check must fail on each of its bad inputs, and for the fault put in:
 # the RTL with the west cluster's SYNC flop left without reset, and the
-# partition netlist with one flop's SI left open or its SE tied low. A bad
+# partition netlist with one flop's SI left open, its SE tied low, or its D
+# driven from scan_in[0] (which mode func's exception on scan_in rests on). A bad
 # input that fails for another reason, such as a patch that no longer
 # applies, fails this target.
 SCAN_BAD        = $(SIM_WORK)/scan_bad
@@ -64,7 +65,9 @@ check-sim-bad:
 	cat $(SIM_WORK)/four_state_bad.log; \
 	grep -q "^four_state: act_ready is x" $(SIM_WORK)/four_state_bad.log || \
 	    { echo "check-sim-bad: the four-state check did not fail on act_ready"; exit 1; }
-	@for mode in si-open se-low; do \
+	@for case in si-open:"bits wrong at scan_out" se-low:"bits wrong at scan_out" \
+	            d-scan-in:"not an SI pin"; do \
+	    mode=$${case%%:*}; expected=$${case#*:}; \
 	    python3 tests/cases/scan_shift_bad/break_netlist.py --mode $$mode $(SCAN_BAD_INPUT) \
 	        --out $(SCAN_BAD)/$$mode.v || exit 1; \
 	    if python3 scripts/scan_shift.py --level part --part-netlist $(SCAN_BAD)/$$mode.v \
@@ -73,7 +76,7 @@ check-sim-bad:
 	        echo "check-sim-bad: the scan shift check passed with $$mode"; exit 1; \
 	    fi; \
 	    cat $(SCAN_BAD)/$$mode.log; \
-	    grep -q "bits wrong at scan_out" $(SCAN_BAD)/$$mode.log || \
-	        { echo "check-sim-bad: the scan shift simulation did not fail with $$mode"; exit 1; }; \
+	    grep -q "$$expected" $(SCAN_BAD)/$$mode.log || \
+	        { echo "check-sim-bad: the scan shift check did not fail with $$mode as expected"; exit 1; }; \
 	done
 	@echo "check-sim-bad: every bad input failed its check"

@@ -24,3 +24,17 @@ puts "clock.tcl: [llength $::sram_clock_pins] SRAM clock pins taken off the tree
 if {![llength $::sram_clock_pins]} {
     error "clock.tcl: no SRAM clock pins found"
 }
+
+# Clock gates whose registers spread over the block are split by location
+# (gate_clone.tcl), so that each gate is clocked close to its registers.
+source $::env(COMMON_DIR)/gate_clone.tcl
+set made [gate_clone_all $::env(CLOCK_GATE_MAX_SINKS)]
+puts "clock.tcl: $made clock gate copies added"
+global_connect
+
+# The copies share their enable and test-enable nets, which now fan out to
+# many more pins: buffer them before the tree and its timing repair.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose

@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each SRAM clock pin joins the leaf net of the nearest register whose clock
-# is not gated, so that the SRAM is clocked with the registers around it.
+# Each SRAM clock pin is clocked from the leaf of the nearest register whose
+# clock is not gated, so that the SRAM is clocked with the registers around
+# it.
 proc ungated {net root} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[$net getName] eq $root} {
@@ -55,6 +56,7 @@ foreach inst [$block getInsts] {
 }
 
 set ungated_nets {}
+set ::sram_buffers 0
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin root
     set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -84,10 +86,51 @@ foreach entry $::sram_clock_pins {
     if {$best eq "NULL"} {
         error "clock_repair.tcl: no ungated leaf for $inst_name/$pin"
     }
-    $iterm connect $best
-    puts [format "clock_repair.tcl: %s/%s on %s, %.1f um away" $inst_name $pin \
-        [$best getName] [ord::dbu_to_microns $best_distance]]
+    # A clock pin loads 25 fF, so it gets a buffer of its own beside the
+    # macro edge that holds it, driven from the input of the leaf buffer
+    # found above and so clocked with that leaf's registers.
+    set leaf_driver NULL
+    foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set leaf_driver [$leaf_iterm getInst]
+        }
+    }
+    if {$leaf_driver eq "NULL"} {
+        error "clock_repair.tcl: leaf [$best getName] has no driving buffer"
+    }
+    set source_net NULL
+    foreach leaf_iterm [$leaf_driver getITerms] {
+        if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] ne "NULL"} {
+            set source_net [$leaf_iterm getNet]
+        }
+    }
+    set buffer_name "sram_clkbuf_[incr ::sram_buffers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] $buffer_name]
+    set buffer_net [odb::dbNet_create $block "${buffer_name}_net"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    set step [ord::microns_to_dbu $::env(SRAM_CLOCK_BUFFER_OFFSET)]
+    set edges [list \
+        [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $pin_y] \
+        [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $step}] $pin_y] \
+        [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $step}]] \
+        [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $step}]]]
+    set nearest ""
+    foreach {distance place} $edges {
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            lassign $place buffer_x buffer_y
+        }
+    }
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_repair.tcl: %s/%s on %s from the input of %s (leaf %s, %.1f um away)" \
+        $inst_name $pin $buffer_name [$leaf_driver getName] [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree

@@ -18,3 +18,10 @@ export SETUP_SLACK_MARGIN     = 0
 
 # Clock pins of the SRAMs, which join the register tree after it is built
 export SRAM_CLOCK_PINS        = clk rclk wclk
+export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_OFFSET = 3.0
+
+# Most registers behind one clock gate copy (clock.tcl, gate_clone.tcl):
+# one buffer below a copy drives them within the clock slew limit.
+export CLOCK_GATE_MAX_SINKS   = 24
+export COMMON_DIR

@@ -78,6 +78,7 @@ part-place: part-gpl
 part-cts: part-place
 	$(call PART_STAGE,cts,place) \
 	    --input $(PART_FLOW)/cts.mk $(PART_FLOW)/clock.tcl $(PART_FLOW)/clock_repair.tcl \
+	            flow/common/gate_clone.tcl \
 	    --output $(PART_RESULTS)/4_cts.odb -- \
 	    $(PART_ORFS) do-cts
 	$(MAKE) --no-print-directory part-report PART_REPORT_STAGE=4_cts PART_REPORT_AFTER=cts

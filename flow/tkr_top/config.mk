@@ -79,7 +79,10 @@ export MAX_ROUTING_LAYER   = M7
 
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/channels.tcl
 export PRE_RESIZE_TCL       = $(TOP_DIR)/regions.tcl
-export PLACE_DENSITY        = 0.60
+# The top column is sized for 50% (column_density in setup.tcl). A lower
+# target spreads its cells: at 0.60 its densest 10 um bins reached 71% after
+# repair and detailed routing stalled there with 204 markers (r10).
+export PLACE_DENSITY        = 0.45
 
 # Routability inflation of the top column's cells (about 50%) spread its
 # logic over the middle and north channels, whose tracks carry the channel

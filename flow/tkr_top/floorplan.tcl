@@ -36,13 +36,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Top column
 # ----------------------------------------------------------------------------
 # The merge, side tile, gather, crossbar, output registers and register block
-# stand in the column at the placement density. top_growth leaves room for
+# stand in the column at column_density (setup.tcl). top_growth leaves room for
 # the buffers that placement adds (about 20%) and for the placer's inflation
 # of cells where the bank and FP4 buses converge (about 25%). Narrower, the
 # column spilled its logic into the middle and north channels. It is never
 # narrower than the plan's.
 
-set density $::env(PLACE_DENSITY)
+set density $column_density
 set column_height [expr {[ord::dbu_to_microns $die_height] - 2 * $core_inset}]
 set needed [expr {($cell_area + $scan_area) * $top_growth / ($density * $column_height) + 2 * $partition_halo}]
 set column [grid_snap [expr {max($top_column, $needed)}] $origin_grid ceil]

@@ -20,6 +20,10 @@ set middle_channel       12.0
 set north_channel        12.0
 set top_column           22.0
 set top_growth           1.5
+# Utilization that the top column is sized for, apart from the placer's
+# target density (PLACE_DENSITY), so that a lower target spreads the
+# column's cells without widening the die
+set column_density       0.50
 set max_channel          12.0
 
 set core_inset           1.08

@@ -16,7 +16,7 @@ SCAN_FLOP = re.compile(r"^ (SDFH\w+) +(\\\S+ |\S+) *\((.*?)\);", re.M | re.S)
 
 def main():
     parser = argparse.ArgumentParser(description="Break one scan connection in a copy of a netlist")
-    parser.add_argument("--mode", choices=["si-open", "se-low"], required=True)
+    parser.add_argument("--mode", choices=["si-open", "se-low", "d-scan-in"], required=True)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist")
     source.add_argument("--odb")
@@ -43,9 +43,12 @@ def main():
     if args.mode == "si-open":
         changed = re.sub(r"\.SI\([^)]*\)", ".SI()", connections)
         what = "SI left open"
-    else:
+    elif args.mode == "se-low":
         changed = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", connections)
         what = "SE tied low"
+    else:
+        changed = re.sub(r"\.D\([^)]*\)", ".D(scan_in[0])", connections)
+        what = "D driven from scan_in[0]"
     if changed == connections:
         sys.exit(f"break_netlist: nothing to change on {flop.group(2).strip()}")
 

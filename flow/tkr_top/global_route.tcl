@@ -11,9 +11,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # north end of the centre column channel, where a global route with 0.25
 # kept back on every layer overflowed by 2,366 on the vertical layers. The
 # fill stations have since moved beside the entry register.
+#
+# M6 carries 24% of its capacity at the top and reaches no pins, so it keeps
+# 0.15 back. With 0.20, one M6 edge at the west edge of the fill entry box
+# (x = 190.4 um, y = 294 to 299 um) stayed one track over after the router's
+# last extra iteration (r11), where the fill buses, the channel-edge nets
+# and the fill entry's clock leave the box westward.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.20
+

@@ -121,23 +121,34 @@ top-final: top-route
 # final report extracts the result afresh.
 TOP_ECO_VARIANT  = $(TOP_VARIANT)_eco
 TOP_ECO_RESULTS  = $(TOP_WORK)/results/asap7/tkr_top/$(TOP_ECO_VARIANT)
+# The top can be placed, clocked and routed on the partition's views from
+# its clock tree (part-views-early) while the partition routes. The ECO,
+# its final report and the GDS then take the finished views named in
+# TOP_ECO_VIEWS, whose lef must match the first in outline, pins and
+# obstructions.
+TOP_ECO_VIEWS   ?= $(TOP_VIEWS)
+TOP_ECO_VIEW_FILES = $(addprefix $(TOP_ECO_VIEWS)/,tkr_part.lef tkr_part_slow.lib tkr_part_typ.lib \
+                     tkr_part_fast.lib tkr_part.gds)
+TOP_ECO_BASE     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
+                   $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT)) \
+                   NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
 TOP_ECO_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
                    $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO_VARIANT)) \
-                   NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_VIEWS)
+                   NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
 TOP_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_FLOOR=50 \
                    ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_STEP=10 ECO_SETUP_COST=30
 
 top-eco: top-final
 	$(call TOP_STAGE,eco,final) \
-	    --input flow/common/eco.tcl --setting "$(TOP_ECO_SETTINGS)" \
+	    --input flow/common/eco.tcl $(TOP_ECO_VIEW_FILES) --setting "$(TOP_ECO_SETTINGS)" \
 	    --output $(TOP_ECO_RESULTS)/6_1_fill.odb -- \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    $(TOP_ECO_BASE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	        ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_top.sdc $(TOP_ECO_SETTINGS)
 	@mkdir -p $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/reports/asap7/tkr_top/$(TOP_ECO_VARIANT)
 	$(call TOP_STAGE,eco_final,eco) \
 	    --output $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
 	    $(TOP_ECO_ORFS) do-6_report do-gds
-	$(MAKE) --no-print-directory top-stage-report TOP_VARIANT=$(TOP_ECO_VARIANT) \
+	$(MAKE) --no-print-directory top-stage-report TOP_VARIANT=$(TOP_ECO_VARIANT) PART_VIEWS=$(TOP_ECO_VIEWS) \
 	    TOP_STAMPS=$(TOP_STAMPS) TOP_REPORT_STAGE=6_final TOP_REPORT_AFTER=eco_final TOP_REPORT_NAME=report_eco
 
 # ----------------------------------------------------------------------------

@@ -18,6 +18,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
+# Search-and-repair passes of the reroute after detailed routing
+# (route_fix.tcl)
+ROUTE_FIX_END_ITERATION ?= 20
+
 # $(call stage,STAMPS,NAME,AFTER) starts the stage runner.
 stage = $(PYTHON) $(PROJECT_DIR)/flow/common/stage.py \
         --stamps $(1) --name $(2) $(if $(3),--after $(3))

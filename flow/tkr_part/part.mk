@@ -91,16 +91,23 @@ part-grt: part-cts
 	$(PYTHON) flow/common/check_route.py grt $(PART_LOGS)/5_1_grt.log
 	$(MAKE) --no-print-directory part-report PART_REPORT_STAGE=5_1_grt PART_REPORT_AFTER=grt
 
+# Nets that detailed routing leaves with markers are routed again on the
+# routed database (flow/common/route_fix.tcl), and the gate reads that run.
 part-route: part-grt
 	$(call PART_STAGE,route,grt) \
 	    --output $(PART_RESULTS)/5_route.odb -- \
 	    $(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(PYTHON) flow/common/check_route.py route $(PART_LOGS)/5_2_route.log
+	$(call PART_STAGE,route_fix,route) \
+	    --input flow/common/route_fix.tcl --setting "$(ROUTE_FIX_END_ITERATION)" \
+	    --output $(PART_LOGS)/5_4_route_fix.log -- \
+	    $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_fix.tcl \
+	        ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) RUN_LOG_NAME_STEM=5_4_route_fix
+	$(PYTHON) flow/common/check_route.py route $(PART_LOGS)/5_4_route_fix.log
 
 # Fill, extraction, the final netlist and the GDS. The report reads the
 # extracted parasitics at each corner.
 part-final: part-route
-	$(call PART_STAGE,final,route) \
+	$(call PART_STAGE,final,route_fix) \
 	    --output $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef \
 	             $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.gds -- \
 	    $(PART_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

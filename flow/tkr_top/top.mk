@@ -104,13 +104,21 @@ top-grt: top-cts
 	    $(TOP_ORFS) do-5_1_grt
 	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=5_1_grt TOP_REPORT_AFTER=grt
 
+# Nets that detailed routing leaves with markers are routed again on the
+# routed database (flow/common/route_fix.tcl), and the gate reads that run.
 top-route: top-grt
 	$(call TOP_STAGE,route,grt) \
 	    --output $(TOP_RESULTS)/5_route.odb -- \
 	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call TOP_STAGE,route_fix,route) \
+	    --input flow/common/route_fix.tcl --setting "$(ROUTE_FIX_END_ITERATION)" \
+	    --output $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VARIANT)/5_4_route_fix.log -- \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_fix.tcl \
+	        ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) RUN_LOG_NAME_STEM=5_4_route_fix
+	$(PYTHON) flow/common/check_route.py route $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VARIANT)/5_4_route_fix.log
 
 top-final: top-route
-	$(call TOP_STAGE,final,route) \
+	$(call TOP_STAGE,final,route_fix) \
 	    --input $(TOP_FLOW)/final_rc.tcl $(TOP_FLOW)/final_views.tcl $(TOP_VIEWS)/tkr_part.gds \
 	    --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v -- \
 	    $(TOP_ORFS) do-finish do-gds

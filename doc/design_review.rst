@@ -188,7 +188,8 @@ deviation.
      - The outline is derived for the die ratio: 85.968 x 138.240 um at
        52.6%, with the ring pair and the weight pair closer together and the
        rows beside the macros kept at least 11 um wide. The die is
-       426.624 x 304.320 um, 1.402:1.
+       426.624 x 304.320 um, 1.402:1, and 434.688 x 304.320 um, 1.428:1,
+       since r11 widened the top column.
      - partition floorplan (r05), top floorplan (r06)
      - in place
    * - D3

@@ -421,9 +421,10 @@ the west pins.
 
 The die outline follows from the partition outline fixed at RTL freeze
 (85.968 x 138.240 um, section 10) and the channels listed in the following
-table. The top column is sized from the top's own cell area at the placement
-density, with room for the buffers that placement adds, and is wider than the
-plan's 22 um because the top holds about 30,000 cells of its own.
+table. The top column is sized from the top's own cell area at a utilization
+of 50%, with room for the buffers that placement adds, and is wider than the
+plan's 22 um because the top holds about 30,000 cells of its own. The figures
+are those of run r11.
 
 =========================== =========== ===========================================
 Item                        Size (um)   Note
@@ -433,11 +434,11 @@ South strip                 4.032       Below the south row
 Column channel              10.032      Between columns, crossed by station wires
 Middle channel              11.904      South row's channel edge
 North channel               11.904      North row's channel edge
-Top column                  42.672      East edge
-Die width                   426.624     9.984 + 4 x 85.968 + 3 x 10.032 + 42.672
+Top column                  50.736      East edge
+Die width                   434.688     9.984 + 4 x 85.968 + 3 x 10.032 + 50.736
 Die height                  304.320     4.032 + 2 x 138.240 + 11.904 + 11.904
-Die area                    129,830 um2
-Aspect ratio                1.402
+Die area                    132,284 um2
+Aspect ratio                1.428
 =========================== =========== ===========================================
 
 The copies stand at the origins in the following table (lower left corner,
@@ -684,7 +685,7 @@ Item                                      Estimate            Measured
 Cells                                     17,000              29,535
 Flops                                     7,100               7,343
 Cell area                                 3,400 um2           4,335 um2
-Top column area                           6,560 um2           12,910 um2 (42.672 x 302.5)
+Top column area                           6,560 um2           15,348 um2 (50.736 x 302.5, r11)
 ========================================= =================== ================
 
 The timing margins are listed in the following table.
@@ -768,6 +769,9 @@ near their loads (the top placed 83.7 ps short on these paths). No edge of the
 cycle table moved. The outline that the frozen RTL gives at a starting
 partition utilization of 53% is that of sections 5.1 and 10: a partition of
 85.968 x 138.240 um and a die of 426.624 x 304.320 um (129,830 um2, 1.402:1).
+Run r11 widened the top column to spread its cells, which made the die
+434.688 x 304.320 um (die_area_um2 132,284, 1.428:1) with the partition
+outline unchanged.
 
 After the freeze, an RTL change needs a reason from a report, a review finding
 or a failing test, which its commit message names.

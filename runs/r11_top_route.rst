@@ -69,7 +69,87 @@ overflow. A region adjustment of the north channel's M6 was tried first; the
 router printed capacity underflows (GRT-0113) with it, and the run was
 stopped and not used.
 
-::
+The last lines of the router's report on the routed run::
 
-    M6              756289        ...   (0.20, failed run)
-    Total          5642183       1485276           26.32%             0 /  0 /  0
+    M6              756289        178459           23.60%             1 /  0 /  1   (0.20, stopped)
+    Total          5642183       1485276           26.32%             0 /  0 /  0   (0.15)
+
+The congestion map of this global route follows (``make top-congestion-map``).
+The partitions read as full, since the top routes over them on M7 only. The
+upper half of the top column and the north channel are the most crowded.
+
+.. image:: ../doc/img/tkr_top_congestion.png
+   :width: 500
+
+4. Detailed route
+=================
+
+Detailed routing on 8 threads ended with no violation after six passes, in
+1 h 44 min and at a peak of 23.2 GB (``5_2_route.log``)::
+
+    Violations after each pass: 21770, 4469, 3781, 125, 13, 0
+
+r10 left 31,275 after its first pass and stalled near 204 from its seventh,
+223 of 236 of them in the top column. The reroute stage
+(``route_fix.tcl``) found no marker to fix. The routed top follows.
+
+.. image:: ../doc/img/tkr_top_route.png
+   :width: 500
+
+5. Extracted timing
+===================
+
+The final report of the routed top (``6_final``, extracted parasitics, the
+partition's clock-tree views) reads as follows.
+
+=========================== ==========
+Figure                      6_final
+=========================== ==========
+Setup WNS                   -47.7
+Setup TNS                   -424.9
+Hold WNS (FF)               -39.6
+Hold TNS (FF)               -192.3
+Top register mean           610.2
+Top register spread         195.5
+Partition clock pins        381.5-409.4
+=========================== ==========
+
+Both the worst setup and the worst hold path run inside ``u_gather``, whose
+gated clock tree has a level-2 buffer (``clkbuf_2_3_0_u_gather.gather_clk``,
+BUFx8) driving 73.8 fF, with 97 ps of wire to one leaf buffer and a slew of
+302 ps there at SS. The top's own gates are not split by location as the
+partition's now are, and the top register spread grew from 90.9 ps after
+the tree to 195.5 ps routed.
+
+6. Channels and floorplan check
+===============================
+
+The channel table of this global route (``make top-channels``, which fails
+by design above 60%) gives the north channel 316 nets, 75% of its M4 and M6
+tracks at x = 281.5 um (fill station 1), and the middle channel 55%::
+
+    channel_nets: north channel: 316 nets, 75% of 247 M4 and 175 M6 tracks
+    channel_nets: FAIL, over 60% in north channel
+
+The floorplan check passes on the placed top, on these views and on CI's
+stand-in (die 443.520 x 297.792 um, 1.489:1, with the stand-in's outline)::
+
+    check_floorplan: PASS (settings, outline, copies, channels, keepout, utilization, pins, layers, scan)
+
+7. Open and unchecked
+=====================
+
+* The top was placed, clocked and routed on the partition's views from its
+  clock tree. Its ECO, final report and GDS are to take the finished views
+  (``TOP_ECO_VIEWS``); that has not run, so the GDS of this run holds the
+  partition's clock-tree GDS and is not for sign-off.
+* No sign-off run was made on this top, and none of its checks is known to
+  pass. The DRC count above is the router's own.
+* A trial of the ECO stage on the clock-tree views found no setup path to
+  resize (its setup pass is to be looked into) and planned 88 hold buffers;
+  its detailed route was still running when this record was written.
+* The top's own clock gates are not split by location, and the routed
+  spread of the top's registers (195.5 ps) is more than twice that after
+  the tree.
+* Flat timing, skew across the hierarchy, the summed drop and the scan
+  shift simulation were not run on this top.

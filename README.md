@@ -17,10 +17,12 @@ south edge, station logic above them.
 **The design is not signed off.** The RTL is frozen (specification,
 section 13). The partition is routed to GDS with its views, and its full
 sign-off run fails only on slew, clock slew and port skew, and static IR drop.
-The top is placed on the routed partition views, clocked from a trunk with
-balanced register groups, and globally routed with no overflow at realistic
-margins; its detailed routing had not finished, so its GDS and sign-off are
-open, as `signoff/pending` lists.
+The partition's clock gates are now split by location before its tree
+(r12), which is routed but not yet signed off. The top is placed, clocked,
+globally routed with no overflow and detail-routed with no violation on the
+partition's clock-tree views (r11), and misses setup by 47.7 ps and hold by
+39.6 ps extracted, inside one gated clock tree of its own. Its GDS with the
+finished partition and its sign-off are open, as `signoff/pending` lists.
 
 ## Targets and results
 
@@ -40,17 +42,19 @@ and the commit that the run was made from.
 | Partition DRC | no class beyond a stock block's | 0 violations | r05, 114a0b3 |
 | Partition slew and clocks | 250 ps; clock slew 60 ps; port skew 44.4 ps | 444 ps (116 pins); 211 ps; 77 ps | r05, 114a0b3 |
 | Static IR drop, partition | at most 1.0% | 3.75% (VSS); 0.40% in OpenROAD's analysis with the widened grid, not signed off | r05, 114a0b3; r09, c1cd600 |
-| Setup, top (SS) | WNS >= 0 | -39.1 ps placed, -88.1 ps after the tree, -129.4 ps at global route (flow, estimated parasitics) | r10, 4a31325 |
-| Top global route overflow | 0 | 0 with 0.20 to 0.30 of every layer kept back; north channel at 71% of its tracks against the plan's 60% | r10, 4a31325 |
-| Setup and hold, flat, both modes | met | func -545.7 ps setup (scan_in nets), hold met; top at global route, estimated | r10, 4a31325 |
-| SLVT share | at most 28% a level | 12.0% partition (routed), 7.0% top (placed) | r05, 114a0b3; r06, 554e826 |
+| Setup, top (SS) | WNS >= 0 | -21.3 ps placed, -3.2 ps after the tree, +0.8 ps at global route (estimated), -47.7 ps routed and extracted (flow, on the partition's clock-tree views; no sign-off run) | r11, acf2fdd |
+| Top global route overflow | 0 | 0 with 0.15 to 0.30 of every layer kept back; north channel at 75% of its tracks against the plan's 60% | r11, acf2fdd |
+| Top detailed route | no violation | 0 after six passes (flow's count; no sign-off run) | r11, acf2fdd |
+| Hold, top (FF) | WNS >= 0 | -39.6 ps routed and extracted (flow, clock-tree views of the partition) | r11, acf2fdd |
+| Setup and hold, flat, both modes | met | func -545.7 ps setup (scan_in nets, since taken out of func timing with a proof), hold met; top at global route, estimated; not rerun on r11 | r10, 4a31325 |
+| SLVT share | at most 28% a level | 12.0% partition (routed, r05), 6.0% top (routed, flow's stage report, r11) | r05, 114a0b3; r11, acf2fdd |
 | Clock skew across the hierarchy | at most 100 ps | 279.5 ps (SS), set inside the partitions; top at global route, estimated | r10, 4a31325 |
 | Static IR drop, summed | at most 3% | not run, top not routed; partition alone 3.75% | r05, 114a0b3 |
 | Scan shift through every chain | passes | partition routed and top after the tree: pass | r08, 114a0b3 |
 | Four-state control outputs after reset | no X | none in 220 cycles | r08, 777bd2b |
-| Partition outline at 53% | die near 1.4:1 | 85.968 x 138.240 um; die 426.624 x 304.320 um, 129,830 um2, 1.402:1 | r05, 114a0b3; r06, 554e826 |
+| Partition outline at 53% | die near 1.4:1 | 85.968 x 138.240 um; die 434.688 x 304.320 um, die_area_um2 132,284, 1.428:1 | r05, 114a0b3; r11, acf2fdd |
 | Partition cells | about 22,000 | 17,821 synthesized, 27,509 routed | r05, 114a0b3 |
-| Top cells | about 17,000 | 29,535 synthesized, 37,629 placed, 43,709 at global route | r10, 4a31325 |
+| Top cells | about 17,000 | 37,896 placed, 47,318 routed | r11, acf2fdd |
 
 ## Layout of the repository
 

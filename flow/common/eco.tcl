@@ -104,9 +104,13 @@ for {set round 0} {$round < 8} {incr round} {
         lassign $entry endpoint slack pins
         set slowest ""
         set slowest_slew 0.0
-        # The path's pins run from the endpoint back to the launching
-        # register's clock pin, where the data part ends.
-        foreach pin $pins {
+        # The pins are taken from the endpoint back to the launching
+        # register's clock pin, where the data part ends. The endpoint, a
+        # register's data pin or a port, is passed over.
+        if {[get_full_name [lindex $pins 0]] ne [get_full_name $endpoint]} {
+            set pins [lreverse $pins]
+        }
+        foreach pin [lrange $pins 1 end] {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL"} {
                 continue

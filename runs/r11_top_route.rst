@@ -136,7 +136,24 @@ stand-in (die 443.520 x 297.792 um, 1.489:1, with the stand-in's outline)::
 
     check_floorplan: PASS (settings, outline, copies, channels, keepout, utilization, pins, layers, scan)
 
-7. Open and unchecked
+7. Own checks on the routed netlist
+===================================
+
+The scan shift simulation ran on the routed top netlist (``6_final.v``)
+with the partition's netlist from its clock tree (``check-scan-shift-top``
+with ``SCAN_TOP_NETLIST`` and ``SCAN_PART_NETLIST`` set to them), and the SLVT
+share on the same two netlists (``check-slvt``)::
+
+    scan_shift: tkr_top: scan_in reaches only SI and partition scan_in pins, and every SE comes from scan_en
+    scan_shift: chain 17: 3735 bits compared at scan_out[17], all equal
+    scan_shift: PASS top, 18 chains, 316 s
+    slvt share  tkr_part    12.3 %  limit 28 %  PASS  (3238 of 26233 standard cells: ...)
+    slvt share  tkr_top      6.0 %  limit 28 %  PASS  (2842 of 47318 standard cells: ...)
+
+The partition figures are those of its clock-tree netlist, not of a routed
+one.
+
+8. Open and unchecked
 =====================
 
 * The top was placed, clocked and routed on the partition's views from its
@@ -145,11 +162,14 @@ stand-in (die 443.520 x 297.792 um, 1.489:1, with the stand-in's outline)::
   partition's clock-tree GDS and is not for sign-off.
 * No sign-off run was made on this top, and none of its checks is known to
   pass. The DRC count above is the router's own.
-* A trial of the ECO stage on the clock-tree views found no setup path to
-  resize (its setup pass is to be looked into) and planned 88 hold buffers;
-  its detailed route was still running when this record was written.
+* A trial of the ECO stage on the clock-tree views resized no cell and
+  planned 88 hold buffers. Its setup pass stopped at the endpoint of every
+  path that ends on a register, which commit f0539e9 fixes; the trial's
+  detailed route started from 1,483 markers and was still running when this
+  record was written.
 * The top's own clock gates are not split by location, and the routed
   spread of the top's registers (195.5 ps) is more than twice that after
   the tree.
-* Flat timing, skew across the hierarchy, the summed drop and the scan
-  shift simulation were not run on this top.
+* Flat timing, skew across the hierarchy and the summed drop were not run
+  on this top, and the scan shift simulation ran with the partition's
+  clock-tree netlist only.

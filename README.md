@@ -47,10 +47,10 @@ and the commit that the run was made from.
 | Top detailed route | no violation | 0 after six passes (flow's count; no sign-off run) | r11, acf2fdd |
 | Hold, top (FF) | WNS >= 0 | -39.6 ps routed and extracted (flow, clock-tree views of the partition) | r11, acf2fdd |
 | Setup and hold, flat, both modes | met | func -545.7 ps setup (scan_in nets, since taken out of func timing with a proof), hold met; top at global route, estimated; not rerun on r11 | r10, 4a31325 |
-| SLVT share | at most 28% a level | 12.0% partition (routed, r05), 6.0% top (routed, flow's stage report, r11) | r05, 114a0b3; r11, acf2fdd |
+| SLVT share | at most 28% a level | 6.0% top (routed), 12.3% partition (clock-tree netlist) | r11, f0539e9 |
 | Clock skew across the hierarchy | at most 100 ps | 279.5 ps (SS), set inside the partitions; top at global route, estimated | r10, 4a31325 |
 | Static IR drop, summed | at most 3% | not run, top not routed; partition alone 3.75% | r05, 114a0b3 |
-| Scan shift through every chain | passes | partition routed and top after the tree: pass | r08, 114a0b3 |
+| Scan shift through every chain | passes | routed top netlist with the partition's clock-tree netlist: pass, 18 chains | r11, f0539e9 |
 | Four-state control outputs after reset | no X | none in 220 cycles | r08, 777bd2b |
 | Partition outline at 53% | die near 1.4:1 | 85.968 x 138.240 um; die 434.688 x 304.320 um, die_area_um2 132,284, 1.428:1 | r05, 114a0b3; r11, acf2fdd |
 | Partition cells | about 22,000 | 17,821 synthesized, 27,509 routed | r05, 114a0b3 |

@@ -67,3 +67,37 @@ Cell area um2   3,027.6   3,559.7   3,651.6
 
 The one failing endpoint at global route is the scan input of a
 ``u_pack.g_stage[4]`` register, behind hold buffers.
+
+4. Detailed route
+=================
+
+Detailed routing on 8 threads (its limit is 64 passes) brought the
+violations down as follows, and then kept one marker from about its
+twentieth pass on::
+
+    Violations after the first passes: 17991, 5539, 5158, 774, 301, 195, 177, 134, 121, 42, 11, 11, ...
+    violation type: Metal Spacing
+        srcs: net:VDD net:g_pass\[0\].cand_clk
+        bbox = (35.9460, 85.5730) - (35.9790, 85.6070) on Layer M3
+
+The marker lies between a supply via stack and a gated clock net, which
+carries the tree's double-spacing rule. Every eighth pass reworks the
+whole block and took 15 to 30 minutes with the top routing beside it, so
+the run was still in its 49th pass, after more than four hours, when this
+record was written. A reroute stage (``route_fix.tcl``) now follows
+detailed routing at both levels: it takes each signal net of the final
+violation report, drops its non-default rule and its wires, and routes it
+again on the routed database. It has run only on the top of r11, which
+had no marker to fix, so its repair path is untried.
+
+5. Open and unchecked
+=====================
+
+* No routed database, final views, ECO or sign-off run of r12 exists yet.
+  The partition views used by the top are those of its clock tree.
+* The clock figures above are estimates at the tree stage. Port skew,
+  clock slew, electrical slew and the static drop have not been judged by
+  sign-off on this build.
+* The copies of the clock gates add enable and test-enable load; their
+  repair buffers and the hold buffers after the tree (3,665) are more than
+  r05's.

@@ -75,7 +75,7 @@ Detailed routing on 8 threads (its limit is 64 passes) brought the
 violations down as follows, and then kept one marker from about its
 twentieth pass on::
 
-    Violations after the first passes: 17991, 5539, 5158, 774, 301, 195, 177, 134, 121, 42, 11, 11, ...
+    Violations after the first passes: 17991, 5539, 5158, 774, 301, 195, 177, 134, 121, 42, 23, 11, ...
     violation type: Metal Spacing
         srcs: net:VDD net:g_pass\[0\].cand_clk
         bbox = (35.9460, 85.5730) - (35.9790, 85.6070) on Layer M3
@@ -98,6 +98,6 @@ had no marker to fix, so its repair path is untried.
 * The clock figures above are estimates at the tree stage. Port skew,
   clock slew, electrical slew and the static drop have not been judged by
   sign-off on this build.
-* The copies of the clock gates add enable and test-enable load; their
-  repair buffers and the hold buffers after the tree (3,665) are more than
-  r05's.
+* The copies of the clock gates add enable and test-enable load. The tree
+  stage inserted 3,665 hold buffers, against 2,367 in r09, and which of the
+  changes costs them has not been looked into.

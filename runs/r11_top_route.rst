@@ -136,7 +136,34 @@ stand-in (die 443.520 x 297.792 um, 1.489:1, with the stand-in's outline)::
 
     check_floorplan: PASS (settings, outline, copies, channels, keepout, utilization, pins, layers, scan)
 
-7. Own checks on the routed netlist
+7. Sign-off's timing group
+==========================
+
+Sign-off's timing group alone ran on this top (``signoff run
+signoff/tkr_top.toml --only timing -D part_views=build/part/views_early
+-D top_results=build/top/results/asap7/tkr_top/base``). It reads the base
+``6_final`` database, before any ECO, with the clock-tree views of the
+partition, so it is a partial run and not the top's sign-off::
+
+    FAIL  parasitics   3 of 4 items passed   (a pending row for a passing check)
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 222 pins over; worst _30307_/Y 0.5233 ns (at most 0.32)
+    OPEN  slack        25 of 30 items passed
+            fail setup/func/SS: -0.047684 ns, u_gather.lane_bank[15]$_DFF_P_/QN to u_gather.station_row_q[37]$_DFF_P_/D; 23 of 22558 endpoints miss
+            fail hold/func/TT: -0.003142 ns, u_merge.sel_count[8]$_SDFFE_PP0P_/QN to u_merge.count_q[4]$_SDFFE_PP0P_/SI
+            fail hold/func/FF: -0.039582 ns, u_gather.lane_row[29]$_DFF_P_/QN to u_gather.station_row_q[101]$_DFF_P_/D; 30 of 22556 endpoints miss
+    FAIL  corners      11 of 12 items passed   (a pending row for a passing check)
+    OPEN  clocks       8 of 10 items passed
+            fail slew/func/TT: 143.2 ps (at most 60), u_merge.g_head[4].next_entry_q[2]$_DFFE_PN_/CLK; 174 of 7343 pins over
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          22 of 22 items passed
+
+The two FAIL lines came from pending rows for checks that passed, and
+those rows were removed. Port skew passed, and the clock slew misses are on
+the top's own gated trees.
+
+8. Own checks on the routed netlist
 ===================================
 
 The scan shift simulation ran on the routed top netlist (``6_final.v``)
@@ -153,15 +180,16 @@ share on the same two netlists (``check-slvt``)::
 The partition figures are those of its clock-tree netlist, not of a routed
 one.
 
-8. Open and unchecked
+9. Open and unchecked
 =====================
 
 * The top was placed, clocked and routed on the partition's views from its
   clock tree. Its ECO, final report and GDS are to take the finished views
   (``TOP_ECO_VIEWS``); that has not run, so the GDS of this run holds the
   partition's clock-tree GDS and is not for sign-off.
-* No sign-off run was made on this top, and none of its checks is known to
-  pass. The DRC count above is the router's own.
+* No whole sign-off run was made on this top. Only the timing group ran,
+  on the base database with the clock-tree views (section 7). The DRC
+  count above is the router's own.
 * A trial of the ECO stage on the clock-tree views resized no cell and
   planned 88 hold buffers. Its setup pass stopped at the endpoint of every
   path that ends on a register, which commit f0539e9 fixes; the trial's

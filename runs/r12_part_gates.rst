@@ -83,17 +83,23 @@ twentieth pass on::
 The marker lies between a supply via stack and a gated clock net, which
 carries the tree's double-spacing rule. Every eighth pass reworks the
 whole block and took 15 to 30 minutes with the top routing beside it, so
-the run was still in its 49th pass, after more than four hours, when this
-record was written. A reroute stage (``route_fix.tcl``) now follows
+the run ended after its 64th pass with that marker, in 4 h 45 min at a peak
+of 12.6 GB (``5_2_route.log``). A reroute stage (``route_fix.tcl``) now follows
 detailed routing at both levels: it takes each signal net of the final
 violation report, drops its non-default rule and its wires, and routes it
-again on the routed database. It has run only on the top of r11, which
-had no marker to fix, so its repair path is untried.
+again on the routed database. On this partition it took
+``g_pass[0].cand_clk`` off its rule (``CTS_NDR_194``) and started the router
+again, whose first pass reworks the whole block; it had not finished when
+this record was written::
+
+    route_fix.tcl: 1 markers, 1 signal nets to reroute
+    route_fix.tcl: g_pass\[0\].cand_clk loses rule CTS_NDR_194
 
 5. Open and unchecked
 =====================
 
-* No routed database, final views, ECO or sign-off run of r12 exists yet.
+* No clean routed database, final views, ECO or sign-off run of r12 exists
+  yet.
   The partition views used by the top are those of its clock tree.
 * The clock figures above are estimates at the tree stage. Port skew,
   clock slew, electrical slew and the static drop have not been judged by

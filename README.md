@@ -42,10 +42,11 @@ and the commit that the run was made from.
 | Partition DRC | no class beyond a stock block's | 0 violations | r05, 114a0b3 |
 | Partition slew and clocks | 250 ps; clock slew 60 ps; port skew 44.4 ps | 444 ps (116 pins); 211 ps; 77 ps | r05, 114a0b3 |
 | Static IR drop, partition | at most 1.0% | 3.75% (VSS); 0.40% in OpenROAD's analysis with the widened grid, not signed off | r05, 114a0b3; r09, c1cd600 |
-| Setup, top (SS) | WNS >= 0 | -21.3 ps placed, -3.2 ps after the tree, +0.8 ps at global route (estimated), -47.7 ps routed and extracted (flow, on the partition's clock-tree views; no sign-off run) | r11, acf2fdd |
+| Setup, top (SS) | WNS >= 0 | -21.3 ps placed, -3.2 ps after the tree, +0.8 ps at global route (flow, estimated); routed: -47.7 ps, 23 endpoints (sign-off's timing group alone, base database before the ECO, partition clock-tree views) | r11, acf2fdd |
 | Top global route overflow | 0 | 0 with 0.15 to 0.30 of every layer kept back; north channel at 75% of its tracks against the plan's 60% | r11, acf2fdd |
 | Top detailed route | no violation | 0 after six passes (flow's count; no sign-off run) | r11, acf2fdd |
-| Hold, top (FF) | WNS >= 0 | -39.6 ps routed and extracted (flow, clock-tree views of the partition) | r11, acf2fdd |
+| Hold, top (FF) | WNS >= 0 | -39.6 ps, 30 endpoints (same partial sign-off run); -3.1 ps at TT | r11, acf2fdd |
+| Top clock slew and electrical | clock slew 60 ps at TT; slew 320 ps | 143.2 ps on 174 clock pins; 222 pins over at SS, worst 523 ps (same partial sign-off run) | r11, acf2fdd |
 | Setup and hold, flat, both modes | met | func -545.7 ps setup (scan_in nets, since taken out of func timing with a proof), hold met; top at global route, estimated; not rerun on r11 | r10, 4a31325 |
 | SLVT share | at most 28% a level | 6.0% top (routed), 12.3% partition (clock-tree netlist) | r11, f0539e9 |
 | Clock skew across the hierarchy | at most 100 ps | 279.5 ps (SS), set inside the partitions; top at global route, estimated | r10, 4a31325 |

@@ -71,7 +71,8 @@ signoff:
 	exit $$status
 
 signoff-part:
-	signoff run signoff/tkr_part.toml --out $(SIGNOFF_OUT)/tkr_part
+	signoff run signoff/tkr_part.toml --out $(SIGNOFF_OUT)/tkr_part \
+	    -D part_results=$(patsubst $(PROJECT_DIR)/%,%,$(PART_VIEW_RESULTS))
 
 signoff-top:
 	signoff run signoff/tkr_top.toml --out $(SIGNOFF_OUT)/tkr_top

@@ -6,11 +6,15 @@
 include = "signoff/tkr_part.limits.toml"
 design = "designs/tkr_part.json"
 
-# The routed database after its last setup and hold repairs (part-eco)
+# The routed database after its last setup and hold repairs (part-eco), or
+# with -D part_results=... the routed one before them (PART_ECO = 0)
+[vars]
+part_results = "build/part/results/asap7/tkr_part/base_eco"
+
 [files]
 synth = "build/part/results/asap7/tkr_part/base/1_2_yosys.v"
-odb   = "build/part/results/asap7/tkr_part/base_eco/6_final.odb"
-gds   = "build/part/results/asap7/tkr_part/base_eco/6_final.gds"
+odb   = "$part_results/6_final.odb"
+gds   = "$part_results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

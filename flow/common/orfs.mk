@@ -21,6 +21,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Search-and-repair passes of the reroute after detailed routing
 # (route_fix.tcl)
 ROUTE_FIX_END_ITERATION ?= 20
+ROUTE_FIX_CHECK_MARGIN  ?= 2.0
 
 # $(call stage,STAMPS,NAME,AFTER) starts the stage runner.
 stage = $(PYTHON) $(PROJECT_DIR)/flow/common/stage.py \

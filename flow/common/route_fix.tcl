@@ -4,9 +4,16 @@
 # ============================================================================
 # Detailed routing can end with a few markers that its repair passes keep
 # meeting, such as a clock net with the tree's double-spacing rule beside a
-# supply via stack. Each signal net named in the final violation report
-# loses its non-default rule and its wires, and is routed again on the
-# routed database. The database before the fix is kept beside it.
+# supply via stack. Each marker of the final violation report is first
+# checked again by the router's checker, afresh on the written database,
+# in a box of ROUTE_FIX_CHECK_MARGIN um around it. A marker that this check
+# does not find is listed and left: r12's partition ended on one M3 spacing
+# marker between VDD and a gated clock net that a fresh check of the whole
+# block did not report. Each signal net named by a marker that is found
+# again loses its non-default rule and its wires, and is routed again on the
+# routed database, whose first pass reworks the whole block. The database
+# before the fix is kept beside it. Sign-off's routing check judges the
+# result either way.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set routed $::env(RESULTS_DIR)/5_route.odb
@@ -17,14 +24,55 @@ set block [ord::get_db_block]
 if {![file exists $report]} {
     error "route_fix.tcl: no violation report $report"
 }
-set nets {}
-set markers 0
-set source [open $report]
-while {[gets $source line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
+# The markers of a violation report, each a dict of type, nets, box (um)
+# and layer
+proc route_fix_markers {path} {
+    set markers {}
+    set source [open $path]
+    set marker {}
+    while {[gets $source line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+            set marker [dict create type $type nets {}]
+        } elseif {[string match "srcs:*" $line]} {
+            dict set marker nets [lmap {all name} [regexp -all -inline {net:(\S+)} $line] { set name }]
+        } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                       $line -> x0 y0 x1 y1 layer]} {
+            if {![dict size $marker]} {
+                error "route_fix.tcl: bbox without a violation type in $path: $line"
+            }
+            dict set marker box [list $x0 $y0 $x1 $y1]
+            dict set marker layer $layer
+            lappend markers $marker
+            set marker {}
+        } elseif {$line ne "" && ![string match "comment*" $line]} {
+            error "route_fix.tcl: unparsed line in $path: $line"
+        }
     }
-    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+    close $source
+    return $markers
+}
+
+set markers [route_fix_markers $report]
+set margin $::env(ROUTE_FIX_CHECK_MARGIN)
+set nets {}
+set found 0
+set index 0
+foreach marker $markers {
+    lassign [dict get $marker box] x0 y0 x1 y1
+    set box [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                              [expr {$x1 + $margin}] [expr {$y1 + $margin}]] { ord::microns_to_dbu $value }]
+    set again $::env(REPORTS_DIR)/5_route_fix_check_$index.rpt
+    drt::check_drc -box $box -output_file $again
+    set count [llength [route_fix_markers $again]]
+    puts [format "route_fix.tcl: %s on %s at (%s, %s) between %s: %d markers in a fresh check of its box" \
+        [dict get $marker type] [dict get $marker layer] $x0 $y0 [join [dict get $marker nets] " and "] $count]
+    incr index
+    if {$count == 0} {
+        continue
+    }
+    incr found
+    foreach name [dict get $marker nets] {
         # The report escapes brackets as the database does.
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -35,16 +83,15 @@ while {[gets $source line] >= 0} {
         }
     }
 }
-close $source
-puts "route_fix.tcl: $markers markers, [dict size $nets] signal nets to reroute"
+puts "route_fix.tcl: [llength $markers] markers, $found found again, [dict size $nets] signal nets to reroute"
 
-if {$markers == 0} {
+if {$found == 0} {
     # check_route.py reads the count from this line
     puts "route_fix.tcl: nothing to fix, Number of violations = 0"
     exit 0
 }
 if {![dict size $nets]} {
-    error "route_fix.tcl: the markers name no signal net"
+    error "route_fix.tcl: the markers found again name no signal net"
 }
 
 file copy -force $routed $::env(RESULTS_DIR)/5_route_before_fix.odb

@@ -98,10 +98,11 @@ part-route: part-grt
 	    --output $(PART_RESULTS)/5_route.odb -- \
 	    $(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call PART_STAGE,route_fix,route) \
-	    --input flow/common/route_fix.tcl --setting "$(ROUTE_FIX_END_ITERATION)" \
+	    --input flow/common/route_fix.tcl --setting "$(ROUTE_FIX_END_ITERATION) $(ROUTE_FIX_CHECK_MARGIN)" \
 	    --output $(PART_LOGS)/5_4_route_fix.log -- \
 	    $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_fix.tcl \
-	        ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) RUN_LOG_NAME_STEM=5_4_route_fix
+	        ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) \
+	        ROUTE_FIX_CHECK_MARGIN=$(ROUTE_FIX_CHECK_MARGIN) RUN_LOG_NAME_STEM=5_4_route_fix
 	$(PYTHON) flow/common/check_route.py route $(PART_LOGS)/5_4_route_fix.log
 
 # Fill, extraction, the final netlist and the GDS. The report reads the
@@ -123,7 +124,8 @@ PART_ECO_REPORTS  = $(PART_WORK)/reports/asap7/tkr_part/$(PART_ECO_VARIANT)
 PART_ECO_ORFS     = $(call orfs,$(PART_CONFIG),$(PART_WORK),$(PART_ECO_VARIANT)) \
                     PART_VERILOG='$(PART_VERILOG)'
 PART_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_FLOOR=50 \
-                    ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEP=10 ECO_SETUP_COST=30
+                    ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEP=10 ECO_SETUP_COST=30 \
+                    ECO_SLEW_MARGIN=10
 
 part-eco: part-final
 	$(call PART_STAGE,eco,final) \
@@ -179,18 +181,22 @@ part-views-early: part-cts
 	$(PART_EARLY_ORFS) do-klayout_tech do-klayout do-gds-merged
 	cp $(dir $(PART_EARLY_DEF))6_1_merged.gds $(PART_VIEWS)/tkr_part.gds
 
-# The final views come from the repaired database. ASAP7 has one set of
-# extraction rules, so the slow and fast parasitics of the flat timing are
-# the same extraction.
-part-views: part-eco
+# The final views come from the repaired database, or with PART_ECO = 0
+# from the routed one before the ECO. ASAP7 has one set of extraction
+# rules, so the slow and fast parasitics of the flat timing are the same
+# extraction.
+PART_ECO ?= 1
+PART_VIEW_RESULTS = $(if $(filter 1,$(PART_ECO)),$(PART_ECO_RESULTS),$(PART_RESULTS))
+
+part-views: $(if $(filter 1,$(PART_ECO)),part-eco,part-final)
 	@mkdir -p $(PART_VIEWS)
-	$(call part_view,6_final,slow,1,$(PART_ECO_RESULTS)/6_final.spef,$(PART_ECO_RESULTS))
-	$(call part_view,6_final,typ,0,$(PART_ECO_RESULTS)/6_final.spef,$(PART_ECO_RESULTS))
-	$(call part_view,6_final,fast,0,$(PART_ECO_RESULTS)/6_final.spef,$(PART_ECO_RESULTS))
-	cp $(PART_ECO_RESULTS)/6_final.gds  $(PART_VIEWS)/tkr_part.gds
-	cp $(PART_ECO_RESULTS)/6_final.v    $(PART_VIEWS)/tkr_part.v
-	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_VIEWS)/tkr_part_slow.spef
-	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_VIEWS)/tkr_part_fast.spef
+	$(call part_view,6_final,slow,1,$(PART_VIEW_RESULTS)/6_final.spef,$(PART_VIEW_RESULTS))
+	$(call part_view,6_final,typ,0,$(PART_VIEW_RESULTS)/6_final.spef,$(PART_VIEW_RESULTS))
+	$(call part_view,6_final,fast,0,$(PART_VIEW_RESULTS)/6_final.spef,$(PART_VIEW_RESULTS))
+	cp $(PART_VIEW_RESULTS)/6_final.gds  $(PART_VIEWS)/tkr_part.gds
+	cp $(PART_VIEW_RESULTS)/6_final.v    $(PART_VIEWS)/tkr_part.v
+	cp $(PART_VIEW_RESULTS)/6_final.spef $(PART_VIEWS)/tkr_part_slow.spef
+	cp $(PART_VIEW_RESULTS)/6_final.spef $(PART_VIEWS)/tkr_part_fast.spef
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -91,7 +91,7 @@ top-place: top-gpl
 top-cts: top-place
 	$(call TOP_STAGE,cts,place) \
 	    --input $(TOP_FLOW)/cts.mk $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_repair.tcl \
-	            $(TOP_FLOW)/clock_figures.tcl \
+	            $(TOP_FLOW)/clock_figures.tcl flow/common/gate_clone.tcl \
 	    --output $(TOP_RESULTS)/4_cts.odb -- \
 	    $(TOP_ORFS) do-cts
 	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=4_cts TOP_REPORT_AFTER=cts
@@ -111,10 +111,11 @@ top-route: top-grt
 	    --output $(TOP_RESULTS)/5_route.odb -- \
 	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call TOP_STAGE,route_fix,route) \
-	    --input flow/common/route_fix.tcl --setting "$(ROUTE_FIX_END_ITERATION)" \
+	    --input flow/common/route_fix.tcl --setting "$(ROUTE_FIX_END_ITERATION) $(ROUTE_FIX_CHECK_MARGIN)" \
 	    --output $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VARIANT)/5_4_route_fix.log -- \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_fix.tcl \
-	        ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) RUN_LOG_NAME_STEM=5_4_route_fix
+	        ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) \
+	        ROUTE_FIX_CHECK_MARGIN=$(ROUTE_FIX_CHECK_MARGIN) RUN_LOG_NAME_STEM=5_4_route_fix
 	$(PYTHON) flow/common/check_route.py route $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VARIANT)/5_4_route_fix.log
 
 top-final: top-route
@@ -144,7 +145,8 @@ TOP_ECO_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
                    $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO_VARIANT)) \
                    NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
 TOP_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_FLOOR=50 \
-                   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_STEP=10 ECO_SETUP_COST=30
+                   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_STEP=10 ECO_SETUP_COST=30 \
+                   ECO_SLEW_MARGIN=10
 
 top-eco: top-final
 	$(call TOP_STAGE,eco,final) \

@@ -196,6 +196,43 @@ foreach entry $plan {
 puts "eco.tcl: $resized cells resized, $inserted hold buffers"
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# Long routed nets can break a slew limit that the placement estimate met:
+# r11's routed top had 222 pins over the SS limit. repair_design buffers
+# them against the extracted parasitics, with ECO_SLEW_MARGIN percent kept
+# back for the reroute. It comes last, since a split net keeps the SPEF of
+# the old one, and no timing is read after it.
+#
+# Scan-enable nets and their drivers are kept out of it. Both ECO reroutes
+# of r12 that let it resize their buffers stopped on DRT-1231, an SE pin of
+# an unchanged flop without an access point, the second one even with every
+# net of the cells within 1 um of a changed cell rerouted as well. The
+# scan-enable tree is timed in mode shift at 5 ns.
+set scan_enable_nets {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set scan_enable_nets [[$iterm getNet] getName] 1
+    }
+}
+set kept {}
+foreach name [dict keys $scan_enable_nets] {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+        error "eco.tcl: scan-enable net $name is not in the timer"
+    }
+    lappend kept $net
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend kept [get_cells -of_objects $pin]
+    }
+}
+set_dont_touch $kept
+puts "eco.tcl: [dict size $scan_enable_nets] scan-enable nets kept out of the slew repair"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+unset_dont_touch $kept
+
+# ----------------------------------------------------------------------------
 # Legalize and reroute
 # ----------------------------------------------------------------------------
 # Wires of every net whose pins changed or moved are removed, so that the
@@ -215,13 +252,17 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName]]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
         touch_nets $inst
+        lappend changed $inst
     }
 }
+
+puts "eco.tcl: [llength $changed] cells changed"
 foreach name [dict keys $::touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -18,6 +18,63 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock gates split by location
+# ----------------------------------------------------------------------------
+# The top's clock gates drive up to 517 registers, spread up to 274 um
+# along the top column. The tree behind such a gate came out weak at its far
+# leaves, and r11's routed top had 174 clock pins over the clock slew limit
+# at TT. Each gate with more than CLOCK_GATE_MAX_SINKS registers is split
+# by location as in the partition (gate_clone.tcl), unless its registers
+# are close together (below), before the trunk sorts
+# the sinks into spines, so that each copy joins the spine of its place. A
+# copy joins its gate's placement region, if the gate has one.
+
+source [file join [file dirname [info script]] .. common gate_clone.tcl]
+
+# A group whose registers fit in CLOCK_GATE_COMPACT_SPAN um in both
+# directions is split no further, whatever its size: the tree builder serves
+# such a cluster well from one gate. Split as well, the fill entry's and
+# stations' gates (140 and 137 registers in boxes of 27 x 9 and 17 x 9 um)
+# became 24 copies at the congested north end of the top column, each with
+# its own delay buffers. Global routing then detoured their clock, and the
+# fill entry registers were clocked 280 ps late, 225.7 ps short of hold at
+# FF. The bisection of gate_clone.tcl calls gate_clone_split for each half,
+# so the check applies at every level.
+rename gate_clone_split gate_clone_split_any
+proc gate_clone_split {sinks limit} {
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set span [ord::microns_to_dbu $::env(CLOCK_GATE_COMPACT_SPAN)]
+    if {[lindex $xs end] - [lindex $xs 0] <= $span && [lindex $ys end] - [lindex $ys 0] <= $span} {
+        return [list $sinks]
+    }
+    return [gate_clone_split_any $sinks $limit]
+}
+set gate_groups {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getGroup] ne "NULL"} {
+        dict set gate_groups [$inst getName] [$inst getGroup]
+    }
+}
+set made [gate_clone_all $::env(CLOCK_GATE_MAX_SINKS)]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)_c[0-9]+$} [$inst getName] -> gate] && [dict exists $gate_groups $gate]
+        && [string match ICG* [[$inst getMaster] getName]]} {
+        [dict get $gate_groups $gate] addInst $inst
+    }
+}
+puts "clock_trunk.tcl: $made clock gate copies added"
+global_connect
+
+# The copies share their enable and test-enable nets, which now fan out to
+# many more pins: buffer them before the tree and its timing repair.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
 set source_net [[[$block findInst u_part_0] findITerm clk] getNet]
 set repeater_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]

@@ -29,3 +29,8 @@ export GROUP_CLOCK_DELAY_STEP      = 22
 export SPINE_CLOCK_DELAY_STEP      = 26
 export PART_CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_L
 export PART_CLOCK_SKEW             = 60
+
+# Most registers behind one clock gate copy (clock_trunk.tcl, gate_clone.tcl)
+export CLOCK_GATE_MAX_SINKS        = 24
+# Registers within this span (um) in x and y stay behind one gate
+export CLOCK_GATE_COMPACT_SPAN     = 30

@@ -17,9 +17,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # (x = 190.4 um, y = 294 to 299 um) stayed one track over after the router's
 # last extra iteration (r11), where the fill buses, the channel-edge nets
 # and the fill entry's clock leave the box westward.
+#
+# M4 keeps 0.15 back. With the top's clock gates split (r13), the global
+# route ended without overflow, but its incremental pass after the wire
+# repair stopped on horizontal edges one track over in the north channel
+# beside fill station 1 (x = 281.0 um, y = 291.8 to 301.5 um), among the
+# fill buses and a leaf of u_gather's clock.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.20

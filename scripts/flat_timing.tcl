@@ -145,7 +145,17 @@ check_setup -verbose -unconstrained_endpoints > $out/unconstrained.txt
 set stream [open $out/unconstrained.txt]
 set lines [split [read $stream] \n]
 close $stream
+# Ports that the SDC takes out of timing in a mode, by bus name: in func,
+# scan_in, which reaches only SI pins (scripts/scan_shift.py proves it). An
+# endpoint fed only from such ports is explained.
+set untimed_ports [dict get {func {scan_in} shift {}} $mode]
+proc untimed_port {pin buses} {
+    if {![$pin is_top_level_port]} { return 0 }
+    regsub {\[[0-9]+\]$} [get_full_name $pin] "" bus
+    return [expr {$bus in $buses}]
+}
 set unexplained {}
+set untimed 0
 foreach line $lines {
     if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
     set name [string trim $line]
@@ -155,17 +165,24 @@ foreach line $lines {
     if {[dict exists $stopped [get_full_name [$pin instance]]]} continue
     set starts [get_fanin -to $pin -flat -startpoints_only]
     set fed [llength $starts]
+    set from_untimed [llength $starts]
     foreach start $starts {
-        if {![dict exists $stopped [get_full_name [$start instance]]]} { set fed 0 }
+        if {![untimed_port $start $untimed_ports]} { set from_untimed 0 }
+        if {[$start is_top_level_port] || ![dict exists $stopped [get_full_name [$start instance]]]} { set fed 0 }
     }
-    if {!$fed} { lappend unexplained $name }
+    if {$from_untimed} {
+        incr untimed
+    } elseif {!$fed} {
+        lappend unexplained $name
+    }
 }
 if {[llength $unexplained]} {
     error "flat_timing: unconstrained endpoints: [llength $unexplained], first [lindex $unexplained 0]"
 }
 
 puts "flat_timing: $mode $corner, [llength $copies] copies of tkr_part,\
-      [llength $registers] register and SRAM clock pins timed, [dict size $stopped] stopped"
+      [llength $registers] register and SRAM clock pins timed, [dict size $stopped] stopped,\
+      $untimed endpoints fed only from ports out of timing ($untimed_ports)"
 
 # ----------------------------------------------------------------------------
 # Timing

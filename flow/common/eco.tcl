@@ -263,6 +263,19 @@ foreach inst [$block getInsts] {
 }
 
 puts "eco.tcl: [llength $changed] cells changed"
+
+# The router also stopped on DRT-1231 at an SE pin with the scan-enable
+# tree left out of the slew repair (r12, third run), on bank_out_data[774]
+# as in the first: its repair passes reopen nets around their markers, and
+# that pin had no access point left beside the new cells. With
+# ECO_REROUTE_SCAN_ENABLE = 1, every scan-enable net is therefore routed
+# afresh from its guides.
+if {$::env(ECO_REROUTE_SCAN_ENABLE)} {
+    foreach name [dict keys $scan_enable_nets] {
+        dict set ::touched_nets $name 1
+    }
+    puts "eco.tcl: [dict size $scan_enable_nets] scan-enable nets rerouted as well"
+}
 foreach name [dict keys $::touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -25,9 +25,11 @@ r09     ``tkr_part`` grid, SRAM clocks, slew   -71.2    -236       +6.1    0    
                      (global route)
 r10     ``tkr_top``  clock trunk, fill         -129.4   -911.0     +9.6    0         n/a   6,099         r10_top_route
                      floorplan, global route
-r11     ``tkr_top``  routed, extracted         -47.7    -424.9     -39.6   0         0     6,293         r11_top_route
-                     (final report)
-r12     ``tkr_part`` gates split, global       -7.6     -7.6       +0.1    0         n/a   3,652         r12_part_gates
+r11     ``tkr_top``  routed, extracted,        -47.7    -434.7     -39.6   0         0     6,293         r11_top_route
+                     sign-off
+r12     ``tkr_part`` gates split, routed,      -46.7    -122.5     -1.6    0         0     3,652         r12_part_gates
+                     views, sign-off
+r13     ``tkr_top``  gates split, global       -4.0     -7.2       +5.9    0         n/a   6,380         r13_top_gates
                      route
 ======= ============ ====================== ======== ========== ======= ========= ===== ============= =================
 
@@ -38,6 +40,8 @@ of r06 are the flow's after the clock tree, with the global-route overflow of
 the global route after the tree, and those of r07 are flat timing of the routed
 partition with the top after its tree. Those of r09 and r10 are the
 flow's at global route; neither run reached a routed database. Those of r11
-are the flow's final report of the routed and extracted top on the
-partition's clock-tree views, with the router's own violation count, and
-those of r12 the flow's at global route.
+are sign-off's, from its whole run on the routed top with the partition's
+clock-tree views before any ECO (the flow's final report read -424.9 ps of
+TNS). Those of r12 are sign-off's on
+the routed partition before its ECO, and those of r13 the flow's at global
+route.

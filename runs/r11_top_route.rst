@@ -180,16 +180,70 @@ share on the same two netlists (``check-slvt``)::
 The partition figures are those of its clock-tree netlist, not of a routed
 one.
 
-9. Open and unchecked
+9. Whole sign-off run
 =====================
+
+In the next session the whole of ``signoff run signoff/tkr_top.toml`` ran on
+this routed top before any ECO, with ``--record`` (``-D
+top_results=/var/cache/tkr-build/top_r11/results -D
+part_views=/var/cache/tkr-build/part/views_early``, a copy of this run's
+results). Its GDS holds the partition's clock-tree GDS. The verdict was
+SIGNOFF FAIL: ten checks failed only on pending rows written before the run
+that no longer failed (equiv, rtl, placement, macros, grid, routing,
+antenna, power, ir, drc), and those rows are gone. Open were::
+
+    OPEN  structure    constant_output: 19 constant outputs not listed under [[allow]]: reg_rdata[13], ...
+    OPEN  crossings    unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[15] (asynchronous) to u_part_7.scan_in[1]
+    OPEN  lvs          wells: 44136 n-wells reach no tap (fill every row): 382.737,255.8985 um, ...
+    OPEN  slack        setup/func/SS -47.7 ps (23 endpoints); hold/func/FF -39.6 ps (30); hold/func/TT -3.1 ps
+    OPEN  clocks       slew/func/TT 143.2 ps on 174 of 7,343 pins
+    OPEN  electrical   slew/func/SS 222 pins over, worst 523 ps
+    OPEN  levels       tkr_part: no run of its own has judged this GDS
+    FAIL  drc          3 of 4 items passed, 1666 s  (the fourth, a pending row that no longer failed)
+
+Figures of that run: 47,318 cells, 6,293.4 um2 of cells, 850,300 um of wire,
+no router violation, no DRC violation, a static drop of 1.50% (9.43 mV),
+9.43 mW for the top's own cells, clock skew 195.5 ps and port skew
+146.9 ps.
+
+The untapped wells lie inside the partitions, whose clock-tree GDS has no
+fill cells. The crossings are those of mode func, where the SDC takes
+``scan_in`` out of timing; an entry with its reason is now in
+``signoff/tkr_top.toml`` and has not been judged by a run.
+
+Own checks on this top with the routed partition of r12 (before its ECO),
+``make check-flat-timing check-skew check-slvt check-ir check-scan-shift``
+with this run's results::
+
+    flat timing  func   SS  setup  WNS    -105.3 ps  TNS      -6132.6 ps     198 failing endpoints   2316 stopped registers  FAIL
+    flat timing  func   FF  hold   WNS     -39.6 ps  TNS       -774.1 ps     123 failing endpoints   2316 stopped registers  FAIL
+    flat timing  shift  SS  setup  WNS     461.8 ps  TNS          0.0 ps       0 failing endpoints   2316 stopped registers  PASS
+    flat timing  shift  FF  hold   WNS     -39.6 ps  TNS       -774.1 ps     123 failing endpoints   2316 stopped registers  FAIL
+    clock skew   func   SS  skew  316.6 ps (limit 100)  setup  315.8  hold -316.6  spread  195.5 ps   2316 stopped registers  FAIL
+    clock skew   func   FF  skew  256.3 ps (limit 100)  setup  184.3  hold -256.3  spread  188.8 ps   2316 stopped registers  FAIL
+    slvt share  tkr_part    12.1 %  limit 28 %  PASS  (3259 of 27005 standard cells: ...)
+    slvt share  tkr_top      6.0 %  limit 28 %  PASS  (2842 of 47318 standard cells: ...)
+    ir sum  total       1.94 %  limit 3 %  PASS   (tkr_part 0.44 %, tkr_top 1.50 %)
+    scan_shift: PASS part, 2 chains, 77 s
+    scan_shift: PASS top, 18 chains, 633 s
+
+The worst flat setup path ends at ``u_merge.g_level1[3].u_node.take_right``
+in the top, and the next four at the enables of the activation slot gate
+copies in ``u_part_4`` (-85.0 ps). The 18 chain heads, fed only from
+``scan_in``, are explained in mode func by ``flat_timing.tcl``, which
+printed::
+
+    flat_timing: func SS, 8 copies of tkr_part, 37907 register and SRAM clock pins timed, 2316 stopped, 18 endpoints fed only from ports out of timing (scan_in)
+
+10. Open and unchecked
+======================
 
 * The top was placed, clocked and routed on the partition's views from its
   clock tree. Its ECO, final report and GDS are to take the finished views
   (``TOP_ECO_VIEWS``); that has not run, so the GDS of this run holds the
   partition's clock-tree GDS and is not for sign-off.
-* No whole sign-off run was made on this top. Only the timing group ran,
-  on the base database with the clock-tree views (section 7). The DRC
-  count above is the router's own.
+* The whole sign-off run (section 9) judged the top with the partition's
+  clock-tree GDS inside it, not the routed partition.
 * A trial of the ECO stage on the clock-tree views resized no cell and
   planned 88 hold buffers. Its setup pass stopped at the endpoint of every
   path that ends on a register, which commit f0539e9 fixes; the trial's
@@ -198,6 +252,5 @@ one.
 * The top's own clock gates are not split by location, and the routed
   spread of the top's registers (195.5 ps) is more than twice that after
   the tree.
-* Flat timing, skew across the hierarchy and the summed drop were not run
-  on this top, and the scan shift simulation ran with the partition's
-  clock-tree netlist only.
+* No bad input shows that flat timing still refuses an unconstrained
+  endpoint fed from a port other than scan_in in mode func.

@@ -95,15 +95,102 @@ this record was written::
     route_fix.tcl: 1 markers, 1 signal nets to reroute
     route_fix.tcl: g_pass\[0\].cand_clk loses rule CTS_NDR_194
 
-5. Open and unchecked
+5. The marker checked again
+===========================
+
+That reroute did not finish before the machine stopped. In the next
+session a fresh run of the router's checker over the whole routed database
+(``drt::check_drc``, scratch script) did not report the marker. It printed
+387 markers, all on the edges of its own tiles (x = 7.97, 31.93, 79.81 um
+and the like), which sign-off's routing check leaves out. A check of a
+6 x 6 um box around the marker found nothing either, with and without the
+net's double-spacing rule.
+
+``route_fix.tcl`` therefore now checks each marker of the violation report
+again before it reroutes anything: the router's checker runs afresh on the
+written database in a box of ``ROUTE_FIX_CHECK_MARGIN`` (2 um) around the
+marker, and only the nets of markers found again are rerouted. On r12::
+
+    route_fix.tcl: Metal Spacing on M3 at (35.9460, 85.5730) between VDD and g_pass\[0\].cand_clk: 0 markers in a fresh check of its box
+    route_fix.tcl: 1 markers, 0 found again, 0 signal nets to reroute
+
+Sign-off's routing check judged the result (section 7). Whether the check
+of a box finds a marker that is real has not been shown on a real marker.
+
+6. ECO
+======
+
+The ECO (``eco.tcl``) now ends with a slew repair (``repair_design`` on the
+extracted parasitics, 10% kept back). Its reroute on the routed partition
+stopped twice with DRT-1231, a pin without an access point, each time in
+the router's third pass and on the SE pin of an unchanged flop::
+
+    [ERROR DRT-1231] Pin bank_out_data\[774\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin bank_out_data\[623\]$_DFF_P_/SE does not have access point
+
+The first run rerouted the 339 nets of the 157 cells it added or resized.
+The second also rerouted every net of the cells within 1 um of those
+(3,904 nets); its first pass left 13,435 violations, and it stopped in the
+same way. The slew repair now leaves the scan-enable nets and their
+drivers alone, and the neighbourhood reroute was taken out again.
+The third run, with the scan-enable tree left out of the slew repair,
+stopped in the same way on ``bank_out_data[774]``'s SE pin. Its repair
+resized 76 cells and inserted no buffer (162 slew violations found), the
+setup pass resized 8 cells and the hold pass inserted 75 buffers.
+
+The fourth run also rerouted every scan-enable net from its guides (529
+nets in all, ``ECO_REROUTE_SCAN_ENABLE = 1``). It passed the point where the
+others had stopped: its first three passes left 6,560, 1,856 and 1,565
+violations, each pass about 20 minutes on 6 threads. It was stopped there
+to free memory for the top, whose detailed route had been killed at
+21.2 GB when the partition's ECO, its sign-off run and the top's router ran
+together on the 48 GB machine. The partition's views and sign-off are
+therefore those of the routed database before the ECO (``make part-views
+PART_ECO=0``). Whether the fourth run's reroute ends without violations is
+not known.
+
+7. Sign-off
+===========
+
+The whole of ``signoff run signoff/tkr_part.toml`` ran on the routed
+database before the ECO (``-D part_results=build/part/results/asap7/tkr_part/base``,
+both modes, SS, TT and FF). It ended SIGNOFF FAIL, on ir (a pending row
+that no longer fails), slack and record, with clocks and electrical open.
+Routing, DRC, LVS, the grid and the static drop passed::
+
+    PASS  routing      6 of 6 items passed, 212 s
+    PASS  drc          3 of 3 items passed, 341 s
+    PASS  lvs          7 of 7 items passed, 106 s
+    FAIL  ir           2 of 3 items passed  (ir_drop_pct 0.44, pending row to remove)
+    FAIL  slack        32 of 36 items passed
+            fail output_setup/func/SS: -0.046748 ns, g_pass[1].cand_value_q[1]$_DFF_P_/QN to cand_out_value[33]
+            fail setup/func/SS: -0.025202 ns, u_readback.parity_r$_DFF_P_/QN to u_readback.read_selected[6]$_DFF_P_/D; 7 of 8843 endpoints miss
+            fail hold/func/FF: -0.001558 ns, cand_in_index[19] to g_pass[2].cand_index_q[1]$_DFF_P_/D; 7 of 8843 endpoints miss
+    OPEN  clocks       port_skew/func/SS 52.2 ps against 44.4 (17 of 1,984 port registers);
+                       slew/TT 164.1 ps against 60 on 12 of 4,106 clock pins (u_pack.g_stage[4].lane_q[89])
+    OPEN  electrical   slew/SS 225 pins over 250 ps, worst 826 ps (u_pack.g_stage[6].lane_q[88] D);
+                       port_buffers: scan_in[1] meets logic with no buffer
+    FAIL  record       power_mw, setup_slack_ns and timed_endpoints differ from runs/signoff.csv (r05)
+
+With the ir row taken off ``signoff/pending`` and the slack row added, a
+second whole run with ``--record`` ended SIGNOFF OPEN (slack, clocks and
+electrical open, 24 checks passed); its figures are in ``runs/signoff.csv``.
+
+Figures of that run: 27,005 cells, 3,651.6 um2 of cells, 60.7%
+utilization, 332,259 um of wire, 49.68 mW, static drop 0.44% (2.77 mV),
+clock latency 310.6 ps at SS, clock skew 104.2 ps.
+
+8. Open and unchecked
 =====================
 
-* No clean routed database, final views, ECO or sign-off run of r12 exists
-  yet.
-  The partition views used by the top are those of its clock tree.
-* The clock figures above are estimates at the tree stage. Port skew,
-  clock slew, electrical slew and the static drop have not been judged by
-  sign-off on this build.
+* The ECO has not completed on the partition, so its setup, hold and slew
+  misses above stand, and the published views are those of the routed
+  database before the ECO.
+* The views' obstructions on M1 to M6 and the implant layers start at
+  y = 0.085 um, against 0.517 um in the clock-tree views on which the top
+  was placed and routed.
+* The clock slew misses and the port skew have not been traced to their
+  nets in this record.
 * The copies of the clock gates add enable and test-enable load. The tree
   stage inserted 3,665 hold buffers, against 2,367 in r09, and which of the
   changes costs them has not been looked into.

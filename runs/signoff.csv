@@ -2,15 +2,33 @@ name,figure,value
 tkr_part,bench_channels_per_cycle,64
 tkr_part,bench_fp4_latency_cycles,41
 tkr_part,bench_row_latency_cycles,42
-tkr_part,cell_area_um2,3606.58
+tkr_part,cell_area_um2,3651.65
 tkr_part,core_area_um2,11672.9
 tkr_part,die_area_um2,11884.2
 tkr_part,excepted_endpoints,0
 tkr_part,exceptions,1
-tkr_part,hold_slack_ns,0.005041
+tkr_part,hold_slack_ns,-0.001558
 tkr_part,period_ns,0.888889
-tkr_part,power_mw,48.3812
-tkr_part,setup_slack_ns,0.007092
+tkr_part,power_mw,49.6759
+tkr_part,setup_slack_ns,-0.046748
 tkr_part,synth_cells,17821
-tkr_part,timed_endpoints,24851
-tkr_part,wire_length_um,327837
+tkr_part,timed_endpoints,25361
+tkr_part,wire_length_um,332259
+tkr_top,bench_channels_per_cycle,64
+tkr_top,bench_fp4_latency_cycles,41
+tkr_top,bench_row_latency_cycles,42
+tkr_top,cell_area_um2,6293.4
+tkr_top,core_area_um2,130667
+tkr_top,die_area_um2,132284
+tkr_top,excepted_endpoints,72
+tkr_top,exceptions,8
+tkr_top,fp4_latency_spread_cycles,0
+tkr_top,hold_slack_ns,-0.039582
+tkr_top,max_delays_ns,0.888889
+tkr_top,multicycles,9
+tkr_top,period_ns,0.888889
+tkr_top,power_mw,9.43392
+tkr_top,setup_slack_ns,-0.047684
+tkr_top,synth_cells,29535
+tkr_top,timed_endpoints,55187
+tkr_top,wire_length_um,850300

@@ -15,14 +15,16 @@ top `tkr_top`.
 south edge, station logic above them.
 
 **The design is not signed off.** The RTL is frozen (specification,
-section 13). The partition is routed to GDS with its views, and its full
-sign-off run fails only on slew, clock slew and port skew, and static IR drop.
-The partition's clock gates are now split by location before its tree
-(r12), which is routed but not yet signed off. The top is placed, clocked,
-globally routed with no overflow and detail-routed with no violation on the
-partition's clock-tree views (r11), and misses setup by 47.7 ps and hold by
-39.6 ps extracted, inside one gated clock tree of its own. Its GDS with the
-finished partition and its sign-off are open, as `signoff/pending` lists.
+section 13). Both levels are routed to GDS and each has a whole, recorded
+sign-off run in both modes. The partition (r12) passes routing, DRC, LVS and
+its static drop, and misses setup by 46.7 ps, hold by 1.6 ps, and the slew,
+clock slew and port skew limits, before its ECO, which has not completed a
+reroute. The top's recorded run is that of r11, routed on the partition's
+clock-tree views and before any ECO: it passes routing, DRC and its static
+drop, and misses setup by 47.7 ps, hold by 39.6 ps and the clock slew limit
+inside its own gated trees. The top's clock gates are now split by location
+(r13), whose detailed route had not finished at this writing. What is open
+is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,24 +39,24 @@ and the commit that the run was made from.
 | Last gathered row | at most 52 cycles | 49 (all rows in one bank) | bench test=cases (RTL), r04, a9f7cd8 |
 | Coverage, lines and branches | 90% at each level | 100% and 100% at both levels | r04, a9f7cd8 |
 | Mutants, all and control | 26 of 30 and 14 of 20 | top 30 and 16, partition 30 and 20 | r04, a9f7cd8 |
-| Setup, partition (SS) | WNS >= 0 | +7.1 ps, sign-off, routed | r05, 114a0b3 |
-| Hold, partition (FF) | WNS >= 0 | +5.0 ps, sign-off, routed | r05, 114a0b3 |
-| Partition DRC | no class beyond a stock block's | 0 violations | r05, 114a0b3 |
-| Partition slew and clocks | 250 ps; clock slew 60 ps; port skew 44.4 ps | 444 ps (116 pins); 211 ps; 77 ps | r05, 114a0b3 |
-| Static IR drop, partition | at most 1.0% | 3.75% (VSS); 0.40% in OpenROAD's analysis with the widened grid, not signed off | r05, 114a0b3; r09, c1cd600 |
-| Setup, top (SS) | WNS >= 0 | -21.3 ps placed, -3.2 ps after the tree, +0.8 ps at global route (flow, estimated); routed: -47.7 ps, 23 endpoints (sign-off's timing group alone, base database before the ECO, partition clock-tree views) | r11, acf2fdd |
+| Setup, partition (SS) | WNS >= 0 | -46.7 ps on the output cand_out_value[33], -25.2 ps inside (7 endpoints), sign-off, routed, before the ECO (r05: +7.1 ps) | r12, fb576d9 |
+| Hold, partition (FF) | WNS >= 0 | -1.6 ps, 7 endpoints, same sign-off run (r05: +5.0 ps) | r12, fb576d9 |
+| Partition DRC, routing, LVS | no class beyond a stock block's; no marker | drc, routing and lvs pass | r12, fb576d9 |
+| Partition slew and clocks | 250 ps; clock slew 60 ps; port skew 44.4 ps | 826 ps (225 pins at SS); 164.1 ps (12 pins); 52.2 ps (17 registers), same sign-off run | r12, fb576d9 |
+| Static IR drop, partition | at most 1.0% | 0.44% (2.77 mV), same sign-off run | r12, fb576d9 |
+| Setup, top (SS) | WNS >= 0 | -21.3 ps placed, -3.2 ps after the tree, +0.8 ps at global route (flow, estimated); routed: -47.7 ps, 23 endpoints (whole sign-off run, routed top before any ECO, partition clock-tree views) | r11, b443917 |
 | Top global route overflow | 0 | 0 with 0.15 to 0.30 of every layer kept back; north channel at 75% of its tracks against the plan's 60% | r11, acf2fdd |
-| Top detailed route | no violation | 0 after six passes (flow's count; no sign-off run) | r11, acf2fdd |
-| Hold, top (FF) | WNS >= 0 | -39.6 ps, 30 endpoints (same partial sign-off run); -3.1 ps at TT | r11, acf2fdd |
-| Top clock slew and electrical | clock slew 60 ps at TT; slew 320 ps | 143.2 ps on 174 clock pins; 222 pins over at SS, worst 523 ps (same partial sign-off run) | r11, acf2fdd |
-| Setup and hold, flat, both modes | met | func -545.7 ps setup (scan_in nets, since taken out of func timing with a proof), hold met; top at global route, estimated; not rerun on r11 | r10, 4a31325 |
-| SLVT share | at most 28% a level | 6.0% top (routed), 12.3% partition (clock-tree netlist) | r11, f0539e9 |
-| Clock skew across the hierarchy | at most 100 ps | 279.5 ps (SS), set inside the partitions; top at global route, estimated | r10, 4a31325 |
-| Static IR drop, summed | at most 3% | not run, top not routed; partition alone 3.75% | r05, 114a0b3 |
-| Scan shift through every chain | passes | routed top netlist with the partition's clock-tree netlist: pass, 18 chains | r11, f0539e9 |
+| Top detailed route, DRC, LVS | no violation | routing and drc pass; lvs open: 44,136 n-wells untapped inside the partition's clock-tree GDS, which has no fill (whole sign-off run) | r11, b443917 |
+| Hold, top (FF) | WNS >= 0 | -39.6 ps, 30 endpoints (same sign-off run); -3.1 ps at TT | r11, b443917 |
+| Top clock slew and electrical | clock slew 60 ps at TT; slew 320 ps | 143.2 ps on 174 clock pins; 222 pins over at SS, worst 523 ps (same sign-off run) | r11, b443917 |
+| Setup and hold, flat, both modes | met | func: setup -105.3 ps at SS (198 endpoints), hold -39.6 ps at FF (123); shift: setup met, hold -39.6 ps; routed top of r11 with the routed partition of r12, extracted | r11 and r12, b443917 |
+| SLVT share | at most 28% a level | 6.0% top, 12.1% partition, both routed | r11 and r12, b443917 |
+| Clock skew across the hierarchy | at most 100 ps | 316.6 ps (SS), 256.3 ps (FF); top registers spread 195.5 ps, each partition's 81 to 107 ps; routed and extracted | r11 and r12, b443917 |
+| Static IR drop, summed | at most 3% | 1.94%: partition 0.44%, top 1.50% (both sign-off runs) | r11 and r12, b443917 |
+| Scan shift through every chain | passes | routed top netlist of r11 with the routed partition netlist of r12: pass, 18 chains; partition alone: pass, 2 chains | r11 and r12, b443917 |
 | Four-state control outputs after reset | no X | none in 220 cycles | r08, 777bd2b |
 | Partition outline at 53% | die near 1.4:1 | 85.968 x 138.240 um; die 434.688 x 304.320 um, die_area_um2 132,284, 1.428:1 | r05, 114a0b3; r11, acf2fdd |
-| Partition cells | about 22,000 | 17,821 synthesized, 27,509 routed | r05, 114a0b3 |
+| Partition cells | about 22,000 | 17,821 synthesized, 27,005 routed | r12, fb576d9 |
 | Top cells | about 17,000 | 37,896 placed, 47,318 routed | r11, acf2fdd |
 
 ## Layout of the repository
@@ -88,7 +90,7 @@ so a fresh checkout rebuilds only what changed.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the partition flow through global placement with its checks; `signoff run --early` at both levels; the top through placement on a stand-in view with the floorplan check and its bad inputs; the four-state simulation; every own check on its bad inputs |
-| `make part-views` | `tkr_part` to GDS with its ECO and its views in `build/part/views` |
+| `make part-views` | `tkr_part` to GDS with its ECO and its views in `build/part/views`; with `PART_ECO=0` the views of the routed database before the ECO |
 | `make top-eco` | `tkr_top` to GDS on the partition views, with its ECO on the routed database |
 | `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |
 | `make check-flat-timing check-skew check-slvt check-ir` | flat timing and skew across both levels, SLVT share, summed IR drop |

@@ -211,5 +211,5 @@ utilization rules for the partition read ``MACRO_PLACE_HALO``, which the
 partition flow does not set (it uses ``MACRO_ROWS_HALO_X`` and ``_Y``), so
 only its settings, macro, pin, layer and scan rules were run, and passed.
 
-.. image:: ../doc/img/tkr_part_route.png
+.. image:: ../doc/img/tkr_part_route_r05.png
    :width: 400

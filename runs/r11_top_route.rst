@@ -208,8 +208,12 @@ no router violation, no DRC violation, a static drop of 1.50% (9.43 mV),
 
 The untapped wells lie inside the partitions, whose clock-tree GDS has no
 fill cells. The crossings are those of mode func, where the SDC takes
-``scan_in`` out of timing; an entry with its reason is now in
-``signoff/tkr_top.toml`` and has not been judged by a run.
+``scan_in`` out of timing, and the constant outputs are ``reg_rdata[13]``
+to ``[31]``, which the register map reads as 0 (interface, section 5.2).
+Both are now listed with their reasons in ``signoff/tkr_top.toml``
+(``[[crossing]]``, ``[[allow]]``), and a run of those two groups on the
+same database passed them (``--only structure,crossings``, out
+``build/signoff/tkr_top_r11_struct``).
 
 Own checks on this top with the routed partition of r12 (before its ECO),
 ``make check-flat-timing check-skew check-slvt check-ir check-scan-shift``

@@ -176,7 +176,10 @@ With the ir row taken off ``signoff/pending`` and the slack row added, a
 second whole run with ``--record`` ended SIGNOFF OPEN (slack, clocks and
 electrical open, 24 checks passed); its figures are in ``runs/signoff.csv``.
 
-Figures of that run: 27,005 cells, 3,651.6 um2 of cells, 60.7%
+.. image:: ../doc/img/tkr_part_route.png
+   :width: 300
+
+The routed partition (``make part-pictures``). Figures of that run: 27,005 cells, 3,651.6 um2 of cells, 60.7%
 utilization, 332,259 um of wire, 49.68 mW, static drop 0.44% (2.77 mV),
 clock latency 310.6 ps at SS, clock skew 104.2 ps.
 

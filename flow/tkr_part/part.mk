@@ -25,7 +25,7 @@ PART_ORFS    = $(call orfs,$(PART_CONFIG),$(PART_WORK),$(PART_VARIANT)) \
 PART_STAGE   = $(call stage,$(PART_STAMPS),$(1),$(2))
 PART_FLOW    = flow/tkr_part
 
-.PHONY: part-package part-synth part-floorplan part-gpl part-place part-cts \
+.PHONY: part-package part-pictures part-synth part-floorplan part-gpl part-place part-cts \
         part-grt part-route part-final part-eco part-views part-views-early \
         part-views-floorplan part-report part-sweep part-early ci-part
 
@@ -197,6 +197,11 @@ part-views: $(if $(filter 1,$(PART_ECO)),part-eco,part-final)
 	cp $(PART_VIEW_RESULTS)/6_final.v    $(PART_VIEWS)/tkr_part.v
 	cp $(PART_VIEW_RESULTS)/6_final.spef $(PART_VIEWS)/tkr_part_slow.spef
 	cp $(PART_VIEW_RESULTS)/6_final.spef $(PART_VIEWS)/tkr_part_fast.spef
+
+# The routed partition's picture (doc/img/tkr_part_route.png)
+part-pictures:
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(PART_RESULTS)/6_final.def \
+	    -rd png_file=doc/img/tkr_part_route.png
 
 # ----------------------------------------------------------------------------
 # Reports

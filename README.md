@@ -11,8 +11,8 @@ top `tkr_top`.
 
 <img src="doc/img/tkr_part_route.png" width="260" alt="tkr_part routed">
 
-`tkr_part` routed (run r05): the ring pair and the weight pair along the
-south edge, station logic above them.
+`tkr_part` routed (run r12, `make part-pictures`): the ring pair and the
+weight pair along the south edge, station logic above them.
 
 **The design is not signed off.** The RTL is frozen (specification,
 section 13). Both levels are routed to GDS and each has a whole, recorded

@@ -183,7 +183,7 @@ one.
 9. Whole sign-off run
 =====================
 
-In the next session the whole of ``signoff run signoff/tkr_top.toml`` ran on
+Later, the whole of ``signoff run signoff/tkr_top.toml`` ran on
 this routed top before any ECO, with ``--record`` (``-D
 top_results=/var/cache/tkr-build/top_r11/results -D
 part_views=/var/cache/tkr-build/part/views_early``, a copy of this run's

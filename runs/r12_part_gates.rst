@@ -98,9 +98,9 @@ this record was written::
 5. The marker checked again
 ===========================
 
-That reroute did not finish before the machine stopped. In the next
-session a fresh run of the router's checker over the whole routed database
-(``drt::check_drc``, scratch script) did not report the marker. It printed
+That reroute did not finish before the machine stopped. Later, a fresh run
+of the router's checker over the whole routed database (``drt::check_drc``,
+scratch script) did not report the marker. It printed
 387 markers, all on the edges of its own tiles (x = 7.97, 31.93, 79.81 um
 and the like), which sign-off's routing check leaves out. A check of a
 6 x 6 um box around the marker found nothing either, with and without the

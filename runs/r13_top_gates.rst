@@ -85,7 +85,7 @@ the router, not the sign-off run, would be the one stopped.
 
 The second run repeated the first one's passes exactly (8 threads) and went
 on past them: 21,524, 4,853, 3,876, 224, 28 and 5, and then 5 after every
-further pass up to the 37th, 4 h after the first pass began
+further pass up to the 37th, 2 h 15 min after the run began
 (``5_2_route.log``). Which five markers remain, and whether the reroute
 stage (``route_fix.tcl``) finds them again in a fresh check, is not yet
 known.

@@ -84,18 +84,26 @@ the top's sign-off run of r11, with its out-of-memory score raised so that
 the router, not the sign-off run, would be the one stopped.
 
 The second run repeated the first one's passes exactly (8 threads) and went
-on past them: 21,524, 4,853, 3,876, 224, 28 and 5, and then 5 after every
-further pass up to the 37th, 2 h 15 min after the run began
-(``5_2_route.log``). Which five markers remain, and whether the reroute
-stage (``route_fix.tcl``) finds them again in a fresh check, is not yet
-known.
+on past them: 21,524, 4,853, 3,876, 224, 28 and 5, then 5 after every
+further pass up to the 38th, then 1 and 0 after the 39th and 40th
+(``5_2_route.log``: 2 h 13 min, 22.4 GB at its peak). The reroute stage
+(``route_fix.tcl``) then found no marker to check again.
+
+The flow's final report of the routed top, still on the partition's
+clock-tree views (``6_final_summary.txt``, extracted)::
+
+    setup WNS slow                     -7.2 ps
+    setup TNS slow                    -19.4 ps
+    hold WNS fast                     -40.1 ps
+    hold TNS fast                    -957.2 ps
+    register spread slow              219.1 ps
+    partition tree slow               262.4 ps
+    cells                             47696
 
 4. Open and unchecked
 =====================
 
-* The second detailed route had not finished when this record was written.
-  No routed database, final report, ECO, GDS or sign-off run of r13 exists.
-* Whether the split gates bring the top's clock pins under the 60 ps clock
-  slew limit is not known until the route is extracted.
+* The ECO, the GDS with the routed partition and the sign-off run of this
+  routed database are recorded in r14.
 * The global route's repair inserted 646 hold buffers, against 348 in r11,
   and which of the copies' paths need them has not been looked into.

@@ -29,8 +29,10 @@ r11     ``tkr_top``  routed, extracted,        -47.7    -434.7     -39.6   0    
                      sign-off
 r12     ``tkr_part`` gates split, routed,      -46.7    -122.5     -1.6    0         0     3,652         r12_part_gates
                      views, sign-off
-r13     ``tkr_top``  gates split, global       -4.0     -7.2       +5.9    0         n/a   6,380         r13_top_gates
-                     route
+r13     ``tkr_top``  gates split, routed       -7.2     -19.4      -40.1   0         0     6,380         r13_top_gates
+                     (clock-tree views)
+r14     ``tkr_top``  ECO of r13, rerouted      -767.2   -13,570.6  -11.0   0         0     6,408         r14_top_eco
+                     (finished views)
 ======= ============ ====================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a
@@ -43,5 +45,5 @@ flow's at global route; neither run reached a routed database. Those of r11
 are sign-off's, from its whole run on the routed top with the partition's
 clock-tree views before any ECO (the flow's final report read -424.9 ps of
 TNS). Those of r12 are sign-off's on
-the routed partition before its ECO, and those of r13 the flow's at global
-route.
+the routed partition before its ECO, and those of r13 and r14 the flow's final
+reports, extracted, without a sign-off run.

@@ -31,7 +31,7 @@ TOP_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_STAGE    = $(call stage,$(TOP_STAMPS),$(1),$(2))
 
 .PHONY: top-standin top-synth top-floorplan top-gpl top-place top-report \
-        top-cts top-grt top-route top-final top-eco top-stage-report \
+        top-cts top-grt top-route top-final top-final-views top-eco top-stage-report \
         top-congestion-map top-pictures \
         top-check top-check-bad top-channels top-pin-order top-bumps \
         top-early ci-top clean-top
@@ -160,8 +160,30 @@ top-eco: top-final
 	$(call TOP_STAGE,eco_final,eco) \
 	    --output $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
 	    $(TOP_ECO_ORFS) do-6_report do-gds
+	@# The stage report reads 6_final.sdc, which the flow copies from
+	@# 5_route.sdc; the ECO variant has the ECO's own 6_1_fill.sdc instead.
+	cp -f $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory top-stage-report TOP_VARIANT=$(TOP_ECO_VARIANT) PART_VIEWS=$(TOP_ECO_VIEWS) \
 	    TOP_STAMPS=$(TOP_STAMPS) TOP_REPORT_STAGE=6_final TOP_REPORT_AFTER=eco_final TOP_REPORT_NAME=report_eco
+
+# The routed top before its ECO, with the GDS of the finished partition
+# views in TOP_ECO_VIEWS merged in, in a flow variant of its own. r14's ECO
+# made setup worse (runs/r14_top_eco.rst), so this is the top that the
+# sign-off run judges: make signoff-top TOP_SIGNOFF_RESULTS=...
+TOP_VIEWS_VARIANT = $(TOP_VARIANT)_views
+TOP_VIEWS_RESULTS = $(TOP_WORK)/results/asap7/tkr_top/$(TOP_VIEWS_VARIANT)
+TOP_VIEWS_ORFS    = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
+                    $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VIEWS_VARIANT)) \
+                    NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
+top-final-views: top-final
+	@mkdir -p $(TOP_VIEWS_RESULTS) $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VIEWS_VARIANT) \
+	    $(TOP_WORK)/reports/asap7/tkr_top/$(TOP_VIEWS_VARIANT)
+	cp -f $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef \
+	    6_final_slow.spef 6_final_typ.spef 6_final_fast.spef) $(TOP_VIEWS_RESULTS)/
+	$(call TOP_STAGE,final_views,final) \
+	    --input $(TOP_ECO_VIEW_FILES) \
+	    --output $(TOP_VIEWS_RESULTS)/6_final.gds -- \
+	    $(TOP_VIEWS_ORFS) do-gds
 
 # ----------------------------------------------------------------------------
 # Stage reports and pictures

@@ -23,8 +23,12 @@ reroute. The top's recorded run is that of r11, routed on the partition's
 clock-tree views and before any ECO: it passes routing, DRC and its static
 drop, and misses setup by 47.7 ps, hold by 39.6 ps and the clock slew limit
 inside its own gated trees. The top's clock gates are now split by location
-(r13), whose detailed route had not finished at this writing. What is open
-is listed in `signoff/pending`.
+(r13), and that top routes with no violation; on the finished partition
+views the flow reads setup -71.9 ps and hold -40.1 ps. Its ECO (r14) routed
+clean but made setup worse (-767.2 ps), through hold buffers at partition
+inputs routed round the north channel, so `make top-final-views` gives the
+routed r13 top with the finished partition's GDS for sign-off; no sign-off
+run has judged it yet. What is open is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -92,6 +96,7 @@ so a fresh checkout rebuilds only what changed.
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the partition flow through global placement with its checks; `signoff run --early` at both levels; the top through placement on a stand-in view with the floorplan check and its bad inputs; the four-state simulation; every own check on its bad inputs |
 | `make part-views` | `tkr_part` to GDS with its ECO and its views in `build/part/views`; with `PART_ECO=0` the views of the routed database before the ECO |
 | `make top-eco` | `tkr_top` to GDS on the partition views, with its ECO on the routed database |
+| `make top-final-views` | the routed `tkr_top` before its ECO, with the GDS of the partition views in `TOP_ECO_VIEWS` merged in (`build/top/results/asap7/tkr_top/base_views`) |
 | `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |
 | `make check-flat-timing check-skew check-slvt check-ir` | flat timing and skew across both levels, SLVT share, summed IR drop |
 | `make check-four-state check-scan-shift` | four-state simulation of the RTL, scan shift through every chain of the netlists |

@@ -9,7 +9,8 @@ PART_VIEWS=/var/cache/tkr-build/part/views_early TOP_CORES=8
 TOP_ECO_VIEWS=/var/cache/tkr-build/part/views_r12``, a copy of
 ``build/part/views`` from ``make part-views PART_ECO=0``; commits 2aa5e79
 and the one that adds this record). Figures are the flow's, SS for setup
-and FF for hold, in ps. No sign-off run of r14 exists.
+and FF for hold, in ps. No sign-off run of the ECO result exists; the
+routed r13 top before it has one (section 6).
 
 1. Timing on the finished views
 ===============================
@@ -95,10 +96,56 @@ routed r13 top before its ECO, in the flow variant ``base_views``
 clock-tree views' LEF, whose obstructions start 0.43 um higher than the
 finished LEF's.
 
-6. Open and unchecked
+6. Sign-off run of the routed r13 top
+=====================================
+
+``signoff run signoff/tkr_top.toml -j 8 --record -D
+top_results=build/top/results/asap7/tkr_top/base_views -D
+part_views=/var/cache/tkr-build/part/views_r12 --out
+build/signoff/tkr_top_r13``, with the partition's own run of r12 (same GDS)
+in ``build/signoff/tkr_part``. Excerpts::
+
+    FAIL  structure    undriven: clone_1_u_fp4_out.u_out_gate.u_icg_c1.CLK
+    FAIL  crossings    clocked/func: u_fp4_out.fp4_last takes no clock of the SDC
+    FAIL  macros       lef/tkr_part: 12 differences from the LEF that the layout was made with
+    OPEN  slack        setup/func/SS: -71.9 ps, u_part_7/cand_out_value[33] to
+                       u_merge.g_level1[2].u_node.take_right; 18 endpoints
+                       hold/func/FF: -40.1 ps, 129 endpoints in u_gather
+                       hold/shift/SS: -18.05 ps, scan_in[4] to u_part_2/scan_in[0]
+    OPEN  electrical   slew/func/SS: 271 pins over, worst u_gather.u_gather_gate.u_icg_c7/CLK 589.7 ps
+    OPEN  clocks       slew/func/TT: 303.0 ps on 170 of 7,342 clock pins
+    FAIL  equiv        clocks: u_fp4_out.fp4_last differs from the synthesised netlist
+    FAIL  gatesim      12 of 24: fp4_last expected 1, seen 0
+    FAIL  rtl          registers: 87 of 7361 next states differ; clocks: u_fp4_out.fp4_last
+    ERROR power, ir    the workload fails on the final netlist (fp4_last)
+    OPEN  lvs          shorts: 6, two of them into u_part_1
+    PASS  routing, grid, placement, parasitics, corners, exceptions, sdc, bench, coverage
+
+**The clock gate of fp4_last has no clock.** The flow's timing repair
+(OpenROAD's gate cloning in ``repair_timing``) copied the top's clock gate
+copy ``u_fp4_out.u_out_gate.u_icg_c1`` to ``clone_1_u_fp4_out.u_out_gate.u_icg_c1``
+and left its CLK pin unconnected, so the register ``u_fp4_out.fp4_last``
+is never clocked (``6_final.v``). The routed top is therefore wrong, and
+every gate-level run of the workload fails. r11 had no such clone and
+passed rtl, equiv and gatesim. The 87 registers of the rtl check were not
+traced further; the equivalence with the synthesised netlist finds only
+the one clock. The fix is the flow's SKIP_GATE_CLONING = 1 (or
+``repair_timing -skip_gate_cloning``) in every repair of the top, from its
+clock tree on, which has not been run.
+
+**Shorts.** The top was routed on the clock-tree views' LEF, whose
+obstructions start 0.43 um higher than the finished LEF's, and two of the
+six shorts reach into ``u_part_1``. The top has to be routed on the
+finished views.
+
+**Clock slew got worse, not better**: 303.0 ps on 170 pins against r11's
+143.2 ps on 174. The copies of a split gate share the original's CLK net,
+and ``u_gather.u_gather_gate.u_icg_c7/CLK`` sees 589.7 ps.
+
+7. Open and unchecked
 =====================
 
-* No sign-off run of ``base_views`` or ``base_eco`` has been made.
+* No sign-off run of ``base_eco`` has been made.
 * The ECO needs hold buffers that stay near their pins, or a timing pass
   after the reroute with the hold buffers of a failing net taken out again.
   Neither is written.
@@ -106,5 +153,5 @@ finished LEF's.
   and reached 0 violations after 3 h 20 min of detailed routing, then
   stopped on ``invalid command name "remental"``: ``eco.tcl`` had been
   edited and restored while it ran, and OpenROAD reads its main script as
-  it goes. The result was lost. A sixth run was started and had not
-  finished when this record was written.
+  it goes. The result was lost. A sixth run was started and stopped
+  after its first pass, since it could not finish in the time left.

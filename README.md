@@ -19,16 +19,18 @@ section 13). Both levels are routed to GDS and each has a whole, recorded
 sign-off run in both modes. The partition (r12) passes routing, DRC, LVS and
 its static drop, and misses setup by 46.7 ps, hold by 1.6 ps, and the slew,
 clock slew and port skew limits, before its ECO, which has not completed a
-reroute. The top's recorded run is that of r11, routed on the partition's
+reroute. The top's first recorded run is that of r11, routed on the partition's
 clock-tree views and before any ECO: it passes routing, DRC and its static
 drop, and misses setup by 47.7 ps, hold by 39.6 ps and the clock slew limit
 inside its own gated trees. The top's clock gates are now split by location
-(r13), and that top routes with no violation; on the finished partition
-views the flow reads setup -71.9 ps and hold -40.1 ps. Its ECO (r14) routed
-clean but made setup worse (-767.2 ps), through hold buffers at partition
-inputs routed round the north channel, so `make top-final-views` gives the
-routed r13 top with the finished partition's GDS for sign-off; no sign-off
-run has judged it yet. What is open is listed in `signoff/pending`.
+(r13), and that top routes with no violation. Its whole sign-off run
+with the routed partition's GDS (`make top-final-views`) misses setup by
+71.9 ps and hold by 40.1 ps, and fails on a clock gate that the flow's
+timing repair copied without its clock pin: the register
+`u_fp4_out.fp4_last` is never clocked, so the final netlist fails its
+gate-level runs (runs/r14_top_eco.rst). The top was also routed on the
+partition's clock-tree LEF, and six shorts remain. Its ECO (r14) routed
+clean but made setup worse (-767.2 ps). What is open is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,11 +50,11 @@ and the commit that the run was made from.
 | Partition DRC, routing, LVS | no class beyond a stock block's; no marker | drc, routing and lvs pass | r12, fb576d9 |
 | Partition slew and clocks | 250 ps; clock slew 60 ps; port skew 44.4 ps | 826 ps (225 pins at SS); 164.1 ps (12 pins); 52.2 ps (17 registers), same sign-off run | r12, fb576d9 |
 | Static IR drop, partition | at most 1.0% | 0.44% (2.77 mV), same sign-off run | r12, fb576d9 |
-| Setup, top (SS) | WNS >= 0 | -21.3 ps placed, -3.2 ps after the tree, +0.8 ps at global route (flow, estimated); routed: -47.7 ps, 23 endpoints (whole sign-off run, routed top before any ECO, partition clock-tree views) | r11, b443917 |
+| Setup, top (SS) | WNS >= 0 | -21.3 ps placed, -3.2 ps after the tree, +0.8 ps at global route (flow, estimated); routed: -47.7 ps, 23 endpoints (whole sign-off run, routed top before any ECO, partition clock-tree views); r13 routed, finished partition views: -71.9 ps, 18 endpoints (whole sign-off run) | r11, b443917; r13, 102d84a |
 | Top global route overflow | 0 | 0 with 0.15 to 0.30 of every layer kept back; north channel at 75% of its tracks against the plan's 60% | r11, acf2fdd |
-| Top detailed route, DRC, LVS | no violation | routing and drc pass; lvs open: 44,136 n-wells untapped inside the partition's clock-tree GDS, which has no fill (whole sign-off run) | r11, b443917 |
-| Hold, top (FF) | WNS >= 0 | -39.6 ps, 30 endpoints (same sign-off run); -3.1 ps at TT | r11, b443917 |
-| Top clock slew and electrical | clock slew 60 ps at TT; slew 320 ps | 143.2 ps on 174 clock pins; 222 pins over at SS, worst 523 ps (same sign-off run) | r11, b443917 |
+| Top detailed route, DRC, LVS | no violation | routing and drc pass; lvs open: 44,136 n-wells untapped inside the partition's clock-tree GDS, which has no fill (whole sign-off run); r13: routing passes, lvs 6 shorts (routed on the clock-tree LEF), and the final netlist fails rtl, equiv and gatesim on the unclocked u_fp4_out.fp4_last | r11, b443917; r13, 102d84a |
+| Hold, top (FF) | WNS >= 0 | -39.6 ps, 30 endpoints (same sign-off run); -3.1 ps at TT; r13: -40.1 ps, 129 endpoints (whole sign-off run) | r11, b443917; r13, 102d84a |
+| Top clock slew and electrical | clock slew 60 ps at TT; slew 320 ps | 143.2 ps on 174 clock pins; 222 pins over at SS, worst 523 ps (same sign-off run); r13 (gates split): 303.0 ps on 170 pins; 271 pins over, worst 589.7 ps | r11, b443917; r13, 102d84a |
 | Setup and hold, flat, both modes | met | func: setup -105.3 ps at SS (198 endpoints), hold -39.6 ps at FF (123); shift: setup met, hold -39.6 ps; routed top of r11 with the routed partition of r12, extracted | r11 and r12, b443917 |
 | SLVT share | at most 28% a level | 6.0% top, 12.1% partition, both routed | r11 and r12, b443917 |
 | Clock skew across the hierarchy | at most 100 ps | 316.6 ps (SS), 256.3 ps (FF); top registers spread 195.5 ps, each partition's 81 to 107 ps; routed and extracted | r11 and r12, b443917 |

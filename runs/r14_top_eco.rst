@@ -129,9 +129,9 @@ is never clocked (``6_final.v``). The routed top is therefore wrong, and
 every gate-level run of the workload fails. r11 had no such clone and
 passed rtl, equiv and gatesim. The 87 registers of the rtl check were not
 traced further; the equivalence with the synthesised netlist finds only
-the one clock. The fix is the flow's SKIP_GATE_CLONING = 1 (or
-``repair_timing -skip_gate_cloning``) in every repair of the top, from its
-clock tree on, which has not been run.
+the one clock. ``flow/tkr_top/cts.mk`` now sets SKIP_GATE_CLONING = 1,
+which the flow's repairs from the clock tree on pass as
+``repair_timing -skip_gate_cloning``; the top has not been rebuilt with it.
 
 **Shorts.** The top was routed on the clock-tree views' LEF, whose
 obstructions start 0.43 um higher than the finished LEF's, and two of the

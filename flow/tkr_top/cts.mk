@@ -11,6 +11,12 @@ export POST_CTS_TCL           = $(TOP_DIR)/clock_repair.tcl
 # the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# No gate cloning in any timing repair from the tree on. In r13 it copied
+# the clock gate copy u_fp4_out.u_out_gate.u_icg_c1 and left the new
+# gate's CLK pin unconnected, so u_fp4_out.fp4_last was never clocked and
+# the final netlist failed sign-off's rtl, equiv and gatesim checks.
+export SKIP_GATE_CLONING      = 1
+
 # Hold is closed with margin at FF, since flat timing reads hold a few ps
 # worse than the top against the partition views.
 export HOLD_SLACK_MARGIN      = 10

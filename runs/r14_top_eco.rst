@@ -119,7 +119,13 @@ in ``build/signoff/tkr_part``. Excerpts::
     FAIL  rtl          registers: 87 of 7361 next states differ; clocks: u_fp4_out.fp4_last
     ERROR power, ir    the workload fails on the final netlist (fp4_last)
     OPEN  lvs          shorts: 6, two of them into u_part_1
-    PASS  routing, grid, placement, parasitics, corners, exceptions, sdc, bench, coverage
+    OPEN  levels       tkr_part: build/signoff/tkr_part/report.json says OPEN
+    PASS  drc          3 of 3 items passed, 2284 s
+    PASS  routing, grid, placement, parasitics, corners, exceptions, sdc, bench,
+          coverage, mutants, goals
+    SIGNOFF FAIL tkr_top (not signed off): 15 passed; failed: gatesim, equiv,
+          rtl, structure, crossings, macros, power, ir, constrained; open: lvs,
+          slack, clocks, electrical, levels
 
 **The clock gate of fp4_last has no clock.** The flow's timing repair
 (OpenROAD's gate cloning in ``repair_timing``) copied the top's clock gate

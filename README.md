@@ -24,7 +24,8 @@ clock-tree views and before any ECO: it passes routing, DRC and its static
 drop, and misses setup by 47.7 ps, hold by 39.6 ps and the clock slew limit
 inside its own gated trees. The top's clock gates are now split by location
 (r13), and that top routes with no violation. Its whole sign-off run
-with the routed partition's GDS (`make top-final-views`) misses setup by
+with the routed partition's GDS (`make top-final-views`) passes routing
+and DRC, misses setup by
 71.9 ps and hold by 40.1 ps, and fails on a clock gate that the flow's
 timing repair copied without its clock pin: the register
 `u_fp4_out.fp4_last` is never clocked, so the final netlist fails its
@@ -52,7 +53,7 @@ and the commit that the run was made from.
 | Static IR drop, partition | at most 1.0% | 0.44% (2.77 mV), same sign-off run | r12, fb576d9 |
 | Setup, top (SS) | WNS >= 0 | -21.3 ps placed, -3.2 ps after the tree, +0.8 ps at global route (flow, estimated); routed: -47.7 ps, 23 endpoints (whole sign-off run, routed top before any ECO, partition clock-tree views); r13 routed, finished partition views: -71.9 ps, 18 endpoints (whole sign-off run) | r11, b443917; r13, 102d84a |
 | Top global route overflow | 0 | 0 with 0.15 to 0.30 of every layer kept back; north channel at 75% of its tracks against the plan's 60% | r11, acf2fdd |
-| Top detailed route, DRC, LVS | no violation | routing and drc pass; lvs open: 44,136 n-wells untapped inside the partition's clock-tree GDS, which has no fill (whole sign-off run); r13: routing passes, lvs 6 shorts (routed on the clock-tree LEF), and the final netlist fails rtl, equiv and gatesim on the unclocked u_fp4_out.fp4_last | r11, b443917; r13, 102d84a |
+| Top detailed route, DRC, LVS | no violation | routing and drc pass; lvs open: 44,136 n-wells untapped inside the partition's clock-tree GDS, which has no fill (whole sign-off run); r13: routing and drc pass, lvs 6 shorts (routed on the clock-tree LEF), and the final netlist fails rtl, equiv and gatesim on the unclocked u_fp4_out.fp4_last | r11, b443917; r13, 102d84a |
 | Hold, top (FF) | WNS >= 0 | -39.6 ps, 30 endpoints (same sign-off run); -3.1 ps at TT; r13: -40.1 ps, 129 endpoints (whole sign-off run) | r11, b443917; r13, 102d84a |
 | Top clock slew and electrical | clock slew 60 ps at TT; slew 320 ps | 143.2 ps on 174 clock pins; 222 pins over at SS, worst 523 ps (same sign-off run); r13 (gates split): 303.0 ps on 170 pins; 271 pins over, worst 589.7 ps | r11, b443917; r13, 102d84a |
 | Setup and hold, flat, both modes | met | func: setup -105.3 ps at SS (198 endpoints), hold -39.6 ps at FF (123); shift: setup met, hold -39.6 ps; routed top of r11 with the routed partition of r12, extracted | r11 and r12, b443917 |

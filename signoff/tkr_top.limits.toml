@@ -103,3 +103,10 @@ max = 0
 [[goal]]
 figure = "bench_max_row_latency_cycles"
 max = 52
+
+# Die outline fixed at RTL freeze: partition 85.968 x 138.240 um at a
+# starting utilization of 53%, eight placements, channels and the top
+# column; die 434.688 x 304.320 um (1.428:1).
+[[goal]]
+figure = "die_area_um2"
+max = 132285

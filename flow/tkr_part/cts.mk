@@ -11,6 +11,10 @@ export POST_CTS_TCL           = $(PART_DIR)/clock_repair.tcl
 # the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# No gate cloning in any timing repair from the tree on. At the top (r13)
+# it copied a clock gate and left the copy's CLK pin unconnected.
+export SKIP_GATE_CLONING      = 1
+
 # Hold is closed with margin at FF, since flat timing reads hold inside a
 # partition a few ps worse than the partition alone.
 export HOLD_SLACK_MARGIN      = 8

@@ -6,6 +6,11 @@
 export PLACE_DENSITY         = 0.60
 export TNS_END_PERCENT       = 100
 
+# Every repair before routing works to 80% of the slew limit and 90% of the
+# capacitance limit. With no margin, r12 ended with 225 pins over 250 ps.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 10
+
 # Two chains, stitched by location once the cells are placed
 export SCAN_IN_PINS          = scan_in[0] scan_in[1]
 export SCAN_OUT_PINS         = scan_out[0] scan_out[1]

@@ -17,7 +17,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/fastroute.tcl
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-export DETAILED_ROUTE_END_ITERATION = 64
+# In r12 the router reached one marker after 13 passes and spent 3 h 10 min
+# of its 4 h 43 min on it. A fresh check of that marker found nothing, so
+# the last markers are left to route_fix.tcl.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ----------------------------------------------------------------------------
 # Views

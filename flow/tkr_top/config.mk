@@ -91,6 +91,12 @@ export PLACE_DENSITY        = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT      = 100
 
+# Every repair before routing works to 80% of the slew limit and 90% of the
+# capacitance limit. With no margin, r13 ended with 271 pins over 320 ps,
+# since routed wires are longer than the estimates.
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 10
+
 # The top's own two chains, stitched by location once the cells are placed
 export SCAN_IN_PINS          = scan_in[16] scan_in[17]
 export SCAN_OUT_PINS         = scan_out[16] scan_out[17]

@@ -7,8 +7,12 @@
 import argparse
 import hashlib
 import os
+import shutil
 import subprocess
 import sys
+
+PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+SNAPSHOT_FOLDERS = ("flow", "constraints", "rtl")
 
 
 # A stage's key hashes the contents of its inputs, its settings and the key
@@ -31,6 +35,25 @@ def stage_key(arguments):
     for setting in arguments.setting:
         digest.update(setting.encode())
     return digest.hexdigest()
+
+
+# A running stage reads its scripts from a copy taken when it starts, so
+# that an edit in the checkout cannot reach it halfway. OpenROAD reads its
+# main script as it goes, and in r14 a 3 h 20 min route was lost to such an
+# edit. Every path into the copied folders is pointed at the copy.
+def snapshot(stamps, name, command):
+    target = os.path.abspath(os.path.join(stamps, "scripts", name))
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    for folder in SNAPSHOT_FOLDERS:
+        shutil.copytree(os.path.join(PROJECT_ROOT, folder), os.path.join(target, folder), symlinks=True)
+    replaced = []
+    for argument in command:
+        argument = argument.replace(f"PROJECT_DIR={PROJECT_ROOT}", f"PROJECT_DIR={target}")
+        for folder in SNAPSHOT_FOLDERS:
+            argument = argument.replace(f"{PROJECT_ROOT}/{folder}/", f"{target}/{folder}/")
+        replaced.append(argument)
+    return replaced
 
 
 def main():
@@ -63,6 +86,7 @@ def main():
     if os.path.exists(stamp_path):
         os.remove(stamp_path)
     print(f"stage {arguments.name}: running ({key[:12]})", flush=True)
+    command = snapshot(arguments.stamps, arguments.name, command)
     result = subprocess.run(command)
     if result.returncode != 0:
         print(f"stage {arguments.name}: failed with exit code {result.returncode}")

@@ -35,7 +35,26 @@ proc inner_input_net {port} {
             }
         }
     }
-    return $net
+
+    # A scan input has no load until it is stitched, so the flow's port
+    # buffering passes it over, and in r12 scan_in[1] met its first flop
+    # straight from the pin. It gets a port buffer of its own beside the pin.
+    if {[llength $loads]} {
+        error "scan_stitch: $port drives [llength $loads] pins, expected none or one port buffer"
+    }
+    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    if {$master eq "NULL"} {
+        error "scan_stitch: no cell $::env(SCAN_PORT_BUFFER)"
+    }
+    set stem [regsub -all {[][]} $port _]
+    set buffer [odb::dbInst_create $block $master "${stem}port_buffer"]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set inner [odb::dbNet_create $block "${stem}port_net"]
+    [$buffer findITerm Y] connect $inner
+    return $inner
 }
 
 # A tie cell whose output drives nothing any more is removed.

@@ -14,6 +14,7 @@ export CAP_MARGIN            = 10
 # Two chains, stitched by location once the cells are placed
 export SCAN_IN_PINS          = scan_in[0] scan_in[1]
 export SCAN_OUT_PINS         = scan_out[0] scan_out[1]
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_NO_END     = rst_n_q*
 

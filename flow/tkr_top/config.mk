@@ -100,6 +100,7 @@ export CAP_MARGIN           = 10
 # The top's own two chains, stitched by location once the cells are placed
 export SCAN_IN_PINS          = scan_in[16] scan_in[17]
 export SCAN_OUT_PINS         = scan_out[16] scan_out[17]
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -80,7 +80,10 @@ if {$clock_driver} {
 }
 
 # East outputs drive the neighbour's input buffer across a 10 um channel.
+# The list outputs of the east column also drive the top's merge, 19 to 22
+# pins about 40 um away (20.6 fF in r13).
 set_load 3.0  $east_outputs
+set_load 21.0 [get_ports cand_out_*]
 set_load 10.0 $north_outputs
 
 set_max_transition 250 [current_design]

@@ -169,28 +169,35 @@ module tkr_readback
   // --------------------------------------------------------------------------
   // Zero mask of the beat being read
   // --------------------------------------------------------------------------
-  // A count registered at the same edge as the first read is taken from the
-  // sel station directly.
-  logic [COUNT_WIDTH-1:0]                       count_r;
-  logic [LIST_DEPTH-1:0][LOCAL_INDEX_WIDTH-1:0] shadow_r;
-  logic [LIST_DEPTH-1:0][LANES-1:0]             entry_hit;
-  logic [LANES-1:0]                             mask_r;
+  // The mask is found for both token parities, and parity_r selects one of
+  // the two. Selecting the shadow list first gave parity_r about 150 loads,
+  // which the flow drove through five buffers in a row. A count registered
+  // at the same edge as the first read is taken from the sel station
+  // directly.
+  logic [1:0][LANES-1:0] mask_by_parity;
+  logic [LANES-1:0]      mask_r;
 
-  assign count_r = (sel_valid && sel_parity == parity_r) ? sel_count : count_by_parity[parity_r];
-  assign shadow_r = shadow_index[parity_r];
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    logic [COUNT_WIDTH-1:0]           count_p;
+    logic [LIST_DEPTH-1:0][LANES-1:0] entry_hit;
 
-  for (genvar j = 0; j < LIST_DEPTH; j++) begin : g_entry
-    for (genvar l = 0; l < LANES; l++) begin : g_lane
-      assign entry_hit[j][l] = COUNT_WIDTH'(j) < count_r && shadow_r[j] == {beat_r, LANE_WIDTH'(l)};
+    assign count_p = (sel_valid && sel_parity == 1'(p)) ? sel_count : count_by_parity[p];
+
+    for (genvar j = 0; j < LIST_DEPTH; j++) begin : g_entry
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign entry_hit[j][l] = COUNT_WIDTH'(j) < count_p && shadow_index[p][j] == {beat_r, LANE_WIDTH'(l)};
+      end
+    end
+
+    always_comb begin
+      mask_by_parity[p] = '0;
+      for (int j = 0; j < LIST_DEPTH; j++) begin
+        mask_by_parity[p] = mask_by_parity[p] | entry_hit[j];
+      end
     end
   end
 
-  always_comb begin
-    mask_r = '0;
-    for (int j = 0; j < LIST_DEPTH; j++) begin
-      mask_r = mask_r | entry_hit[j];
-    end
-  end
+  assign mask_r = mask_by_parity[parity_r];
 
   // --------------------------------------------------------------------------
   // Stage E0: read data and mask

@@ -1,0 +1,37 @@
+# ============================================================================
+# port_flops_region.tcl
+# List output registers kept in a strip along the east edge
+# ============================================================================
+# Run after global placement, ahead of the resizer and legalization. The
+# port buffers are in the chains by now, and stay with their registers.
+
+source [file join [file dirname [info script]] port_flops.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set ports [port_flop_ports $block]
+set margin [ord::microns_to_dbu $::env(PORT_FLOP_MARGIN)]
+set ys [lmap bterm $ports { [[lindex [$bterm getBPins] 0] getBBox] yMin }]
+set ys [lsort -integer $ys]
+set x0 [expr {[$core xMax] - [ord::microns_to_dbu $::env(PORT_FLOP_STRIP)]}]
+set y0 [expr {max([$core yMin], [lindex $ys 0] - $margin)}]
+set y1 [expr {min([$core yMax], [lindex $ys end] + $margin)}]
+
+set region [odb::dbRegion_create $block port_flops]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x0 $y0 [$core xMax] $y1
+set group [odb::dbGroup_create $block port_flops]
+$region addGroup $group
+set count 0
+foreach bterm $ports {
+    foreach inst [port_flop_chain $bterm] {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+        $inst setPlacementStatus PLACED
+    }
+}
+puts [format "port_flops_region.tcl: %d cells in %.2f %.2f %.2f %.2f um" $count \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns $y1]]

@@ -54,7 +54,7 @@ clean-part:
 # where the top's levels check reads it. A failing check does not stop the
 # others; the target fails at the end if any did.
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
-OWN_CHECKS  = check-flat-timing check-skew check-slvt check-ir check-bad \
+OWN_CHECKS  = check-flat-timing check-skew check-slvt check-ir check-clock-pins check-bad \
               check-four-state check-scan-shift check-sim-bad
 
 .PHONY: signoff signoff-part signoff-top own-checks handoff

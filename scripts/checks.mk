@@ -9,7 +9,7 @@ CHECK_CPUS    ?=
 CHECK_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_TASKSET  = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
 
-.PHONY: check-flat-timing check-skew check-slvt check-ir check-bad
+.PHONY: check-flat-timing check-skew check-slvt check-ir check-clock-pins check-bad
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -70,6 +70,19 @@ check-ir:
 	$(PYTHON) scripts/ir_sum.py --partition $(CHECK_PART_REPORT) --top $(CHECK_TOP_REPORT)
 
 # ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+# Typical-corner Liberty of every master in the final netlists, read for the
+# clock pins, clock gates and pin directions
+CHECK_CLOCK_LIBS ?= $(wildcard $(addprefix $(CHECK_LIB_DIR)/asap7sc7p5t_*_,LVT_TT_*.lib* RVT_TT_*.lib* SLVT_TT_*.lib*)) \
+                    $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeregfile_128x64.lib \
+                    $(CHECK_PART_VIEWS)/tkr_part_typ.lib
+
+check-clock-pins:
+	$(CHECK_TASKSET) $(PYTHON) scripts/check_clock_pins.py $(addprefix --liberty ,$(CHECK_CLOCK_LIBS)) \
+	    $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST)
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each script must pass its reference case and fail every bad one
@@ -79,4 +92,5 @@ check-bad:
 	    bash tests/cases/flat_timing_bad/run.sh || status=1; \
 	bash tests/cases/slvt_share_bad/run.sh || status=1; \
 	bash tests/cases/ir_sum_bad/run.sh || status=1; \
+	CHECK_LIB_DIR=$(CHECK_LIB_DIR) $(CHECK_TASKSET) bash tests/cases/clock_pins_bad/run.sh || status=1; \
 	exit $$status

@@ -13,13 +13,20 @@
 # function, so the logic is unchanged.
 
 # Halves a list of {iterm x y} at the median of its longer side until each
-# part holds at most $limit entries.
+# part holds at most $limit entries and, with CLOCK_GATE_MAX_SPAN set, spans
+# at most that many um in x and y. Split by count alone, a copy of r13's
+# top held 14 registers over 122 um, which spread 94 ps behind it.
 proc gate_clone_split {sinks limit} {
-    if {[llength $sinks] <= $limit} {
-        return [list $sinks]
-    }
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+    set wide 0
+    if {[info exists ::env(CLOCK_GATE_MAX_SPAN)]} {
+        set wide [expr {$span > [ord::microns_to_dbu $::env(CLOCK_GATE_MAX_SPAN)]}]
+    }
+    if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && !$wide)} {
+        return [list $sinks]
+    }
     set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
     set sorted [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]

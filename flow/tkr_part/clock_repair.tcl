@@ -133,6 +133,18 @@ foreach entry $::sram_clock_pins {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Register groups
+# ----------------------------------------------------------------------------
+# In r12 the gated branches came up to 98 ps before the free registers at
+# the tree, and 16 of the 17 port skew misses were one early gate copy.
+
+source $::env(COMMON_DIR)/clock_groups.tcl
+set_propagated_clock [all_clocks]
+set added [clock_groups_align $::env(GROUP_CLOCK_DELAY_CELL) $::env(GROUP_CLOCK_DELAY_STEP) \
+    $::env(GROUP_CLOCK_TOLERANCE) 12 slow]
+puts "clock_repair.tcl: $added clock delay buffers"
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the registers' mean clock arrival, which exists

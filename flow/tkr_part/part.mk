@@ -80,14 +80,14 @@ part-place: part-gpl
 part-cts: part-place
 	$(call PART_STAGE,cts,place) \
 	    --input $(PART_FLOW)/cts.mk $(PART_FLOW)/clock.tcl $(PART_FLOW)/clock_repair.tcl \
-	            flow/common/gate_clone.tcl \
+	            flow/common/gate_clone.tcl flow/common/clock_groups.tcl \
 	    --output $(PART_RESULTS)/4_cts.odb -- \
 	    $(PART_ORFS) do-cts
 	$(MAKE) --no-print-directory part-report PART_REPORT_STAGE=4_cts PART_REPORT_AFTER=cts
 
 part-grt: part-cts
 	$(call PART_STAGE,grt,cts) \
-	    --input $(PART_FLOW)/route.mk $(PART_FLOW)/fastroute.tcl \
+	    --input $(PART_FLOW)/route.mk $(PART_FLOW)/fastroute.tcl flow/common/clock_nets.tcl \
 	    --output $(PART_RESULTS)/5_1_grt.odb -- \
 	    $(PART_ORFS) do-5_1_grt
 	$(PYTHON) flow/common/check_route.py grt $(PART_LOGS)/5_1_grt.log

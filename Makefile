@@ -15,6 +15,7 @@ include flow/tkr_part/part.mk
 -include flow/tkr_top/top.mk
 -include scripts/checks.mk
 -include scripts/sim.mk
+-include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -78,16 +79,3 @@ signoff-top:
 	signoff run signoff/tkr_top.toml --out $(SIGNOFF_OUT)/tkr_top
 
 own-checks: $(OWN_CHECKS)
-
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF = $(PROJECT_DIR)/build/handoff
-
-handoff:
-	mkdir -p $(HANDOFF)/tkr_part $(HANDOFF)/tkr_top
-	cp $(PART_VIEWS)/tkr_part.gds $(PART_VIEWS)/tkr_part.lef $(PART_VIEWS)/tkr_part.v \
-	   $(PART_VIEWS)/tkr_part_slow.lib $(PART_VIEWS)/tkr_part_typ.lib \
-	   $(PART_VIEWS)/tkr_part_fast.lib $(PART_VIEWS)/tkr_part_slow.spef \
-	   $(PART_VIEWS)/tkr_part_fast.spef constraints/tkr_part.sdc $(HANDOFF)/tkr_part/
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef \
-	   constraints/tkr_top.sdc $(HANDOFF)/tkr_top/
-	cp $(TOP_REPORTS)/east_pins.rpt $(HANDOFF)/tkr_top/

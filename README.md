@@ -79,6 +79,7 @@ and the commit that the run was made from.
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review |
+| `doc/integration.rst` | integration notes: outline, pins, power, clock, reset, scan, budgets, hand-off views |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -101,6 +102,7 @@ so a fresh checkout rebuilds only what changed.
 | `make top-eco` | `tkr_top` to GDS on the partition views, with its ECO on the routed database |
 | `make top-final-views` | the routed `tkr_top` before its ECO, with the GDS of the partition views in `TOP_ECO_VIEWS` merged in (`build/top/results/asap7/tkr_top/base_views`) |
 | `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |
+| `make handoff` | the hand-off views and their manifest in `build/handoff`, from the final results or those named in `HANDOFF_TOP_RESULTS` and `HANDOFF_PART_VIEWS`; `make handoff-bad` runs its checks on bad inputs |
 | `make check-flat-timing check-skew check-slvt check-ir` | flat timing and skew across both levels, SLVT share, summed IR drop |
 | `make check-four-state check-scan-shift` | four-state simulation of the RTL, scan shift through every chain of the netlists |
 

@@ -152,8 +152,7 @@ Two further cases on the fixed design are given in the following table.
 ==============================
 
 The findings from synthesis, floorplan and placement are given in the
-following table. D1 changes what the plan states and stays open as a
-deviation.
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +170,16 @@ deviation.
        between the station and the survivor register. Mapped to the slow
        corner, the first cycle arrived at 1,380 ps against 833 ps required.
      - serious
-     - The survivors are picked by rank instead: all 28 lane pairs are
-       compared in the first cycle, and each lane's count of wins selects it in
-       the second. The outputs and edges are those of the plan. The
-       requirements name a bitonic sorter, so the change is listed as a
-       deviation.
+     - The network of the plan is kept. The third layer's compare is made
+       in parallel with the second layer, from two compares of first-layer
+       outputs that the second layer's swaps select. The fifth layer's is
+       made in parallel with the half-cleaner, from the stage inputs, which
+       is exact because both groups of four are sorted. Each cycle then
+       holds two compares in series. The outputs and edges are those of the
+       plan.
      - every testbench run (survivor rule of the reference model), partition
-       placement (r02)
-     - open
+       placement (r15)
+     - in place
    * - D2
      - At a starting utilization of 53% the partition is 94.2 x 125.8 um,
        because the macro row (50.2 um of SRAMs and three 14 um channels) sets

@@ -61,12 +61,20 @@ section 3.
 Each partition registers its 128-bit slice in its input station and writes it
 to the ring, a 128 x 128-bit store built from two ``fakeregfile_128x64`` side
 by side (``tkr_ring_ram``) and written at consecutive addresses modulo 128.
-A rank sorter keeps the SURVIVORS highest-ranked of the eight lanes of each
-beat. It compares all 28 lane pairs in one cycle and selects each lane by its
-count of wins in the next, in place of the plan's partial bitonic network,
-which did not fit two cycles (design review, finding D1). The candidate list
-keeps the 16 highest-ranked survivors of the token in sorted order, entry 0 first. A token has at least 32 beats, so
-the list is always full. The list update is a one-cycle loop per beat. At the
+A bitonic partial sorter passes the SURVIVORS highest-ranked of the eight
+lanes of each beat to the candidate list, highest first. Its six
+compare-exchange layers take two cycles. In the first, each group of four
+lanes (lanes 0 to 3 and 4 to 7) is sorted in three layers. In the second, a
+half-cleaner keeps the higher of entry i of the first group and entry 3 - i
+of the second, which leaves the four highest-ranked lanes of the beat in
+bitonic order, and a merge of two layers sorts them. Every exchange follows
+the ranking key of section 1.1. The compares of the third and fifth layers
+are made in parallel with the layer before them, so that each cycle holds two
+compares in series.
+
+The candidate list keeps the 16 highest-ranked survivors of the token in
+sorted order, entry 0 first. A token has at least 32 beats, so the list is
+always full. The list update is a one-cycle loop per beat. At the
 token's last beat the list is copied into one of two shadow lists, chosen by
 token parity, and streamed east one entry per cycle. An entry holds the BF16
 value and the 9-bit local index.
@@ -246,6 +254,7 @@ by the ports or by the partition timing of section 2.2.
 Step                                                         Edge               Limit
 ============================================================ ================== =======
 Last beat registered in column c                             c
+Groups of four lanes sorted (internal)                       c + 1
 Survivors registered (internal)                              c + 2
 Candidate list final, copied to the shadow list (internal)   c + 3
 List entry j leaves column c                                 c + 4 + j
@@ -652,7 +661,7 @@ holds about 70 bump sites per rail.
 The partition's area is derived in the following table. The flop count comes
 from its registers: 1,488 input-station bits, 324 bits of own output slots,
 170 bits of channel-edge stations, about 1,200 bits of list and shadow lists,
-about 300 bits of sorter and about 800 bits of readback pipeline. A scan flop
+about 240 bits of sorter and about 800 bits of readback pipeline. A scan flop
 (``SDFHx1``) takes 0.36 um2.
 
 ========================================= =================== ================

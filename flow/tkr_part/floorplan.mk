@@ -7,6 +7,7 @@
 # Outline and pins
 # ----------------------------------------------------------------------------
 export PART_UTILIZATION     = 0.53
+export PART_FROZEN_OUTLINE  = 85.968 138.240
 export PRE_FLOORPLAN_TCL    = $(PART_DIR)/outline.tcl
 export FOOTPRINT_TCL        = $(PART_DIR)/pins.tcl
 export PART_SRAM_BAND_SHARE = 0.55

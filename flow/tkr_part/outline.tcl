@@ -82,6 +82,14 @@ set x_inset 0.432
 set y_inset 0.54
 set die_width  [expr {ceil(($width + 2 * $x_inset) / $x_step) * $x_step}]
 set die_height [expr {ceil(($height + 2 * $y_inset) / $y_step) * $y_step}]
+
+# The outline was fixed at RTL freeze, and the top's floorplan and the
+# die are built around it, so a netlist of another size keeps it. The
+# derived outline is printed for comparison.
+if {[info exists ::env(PART_FROZEN_OUTLINE)]} {
+    puts [format "  derived die        %.3f x %.3f um, frozen outline used" $die_width $die_height]
+    lassign $::env(PART_FROZEN_OUTLINE) die_width die_height
+}
 set core_width  [expr {$die_width - 2 * $x_inset}]
 set core_height [expr {$die_height - 2 * $y_inset}]
 

@@ -568,6 +568,40 @@ partition clock pins closely, because about 1,480 abutted station hops per
 partition have little hold slack at FF. SRAM clock pins hang on the register
 tree.
 
+6.1 Clock budget
+----------------
+
+Skew across the hierarchy is the spread of the mean arrivals of all
+registers of both levels, plus the difference between the late and early
+arrival at the worst pair, less their common path. With the 5% derate of
+the signoff corners the second term is about 6.5% of the insertion that
+the two registers do not share, so the budget limits insertion as well as
+spread. The clock is built to the budget in the following table, at SS in
+``func``, routed and extracted, with a design margin of 10 ps.
+
+================================== ================= ==================
+Item                               Budget (ps)       r13 top, r12 part
+================================== ================= ==================
+Trunk arrival at partition ``clk`` 222 +/- 4         347.5 to 370.1
+Trunk arrival at top spine roots   225 +/- 5         261.5 to 443.8
+Partition insertion, registers     225 to 250        221.5 to 328.4
+Partition insertion, SRAM pins     225 to 250        311.4 to 358.8
+Top insertion below spine roots    220 to 250        263 to 482
+Registers of both levels           445 to 480        524.7 to 743.7
+Spread of mean arrivals            35                219.1
+Late against early, worst pair     52                about 64
+Design margin                      10
+Skew across the hierarchy          at most 97        330.3
+================================== ================= ==================
+
+The figures of r13 and r12 were measured on the routed, extracted
+databases with the partition's own parasitics in each copy. Each level
+keeps its register groups aligned by delay buffers in front of the clock
+gate or leaf buffer of an early group, and every net of the clock network
+is routed as a clock net on M4 and above. The top balances its registers
+to the partition's registers, whose mean insertion the partition's
+Liberty view gives as the middle of its clock tree arcs.
+
 
 7 Reset
 =======

@@ -170,9 +170,24 @@ for {set round 0} {$round < 3} {incr round} {
             dict set group_handles $group [list $index [lmap value $location { ord::dbu_to_microns $value }] 0]
         }
         lassign [dict get $group_handles $group] index location used
+        # A free leaf is delayed in front of its leaf buffer, which keeps
+        # driving the registers. In r13 the delay buffer drove the leaf's
+        # registers itself, and most of the 170 clock pins over the slew
+        # limit were on such nets.
+        set loads {}
         if {$kind eq "gate"} {
             set loads [get_pins $name/CLK]
         } else {
+            set leaf_driver NULL
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+            }
+            if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+                set loads [get_pins [$leaf_driver getName]/A]
+                set location [lmap value [$leaf_driver getLocation] { ord::dbu_to_microns $value }]
+            }
+        }
+        if {![llength $loads]} {
             set loads [lmap pin $pins { get_pins [get_full_name $pin] }]
         }
         for {set i 0} {$i < $count && $used < $group_limit} {incr i} {

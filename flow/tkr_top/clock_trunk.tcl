@@ -251,6 +251,10 @@ foreach inst [$block getInsts] {
         if {$gated ne "NULL"} { lappend clock_nets [$gated getName] }
     }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-    -clk_nets [join $clock_nets " "]]
+# Clusters stay within CLOCK_CLUSTER_DIAMETER um. Without a limit, r13's
+# builder hung two sinks 185 um apart on one leaf, which routed 345 um and
+# clocked 24 registers behind u_gather's gate copy c7 140 ps late.
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
+    -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+    -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
 puts "clock_trunk.tcl: [llength $clock_nets] nets for the tree builder"

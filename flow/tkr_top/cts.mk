@@ -26,6 +26,7 @@ export HOLD_SLACK_MARGIN      = 10
 export CLOCK_TRUNK_CELL            = BUFx12_ASAP7_75t_L
 export CLOCK_TAP_CELL              = BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING         = 60
+export CLOCK_CLUSTER_DIAMETER      = 40
 
 # Delay buffers that align the top's register groups with each other, and
 # a partition clock pin with the top's registers, and the partitions'

@@ -8,11 +8,13 @@ export TNS_END_PERCENT       = 100
 
 # List output registers beside their east pins (port_flops*.tcl): held
 # there through global placement, then kept in a strip PORT_FLOP_STRIP um
-# wide that reaches PORT_FLOP_MARGIN um past the outer pins
+# wide along the east edge, PORT_FLOP_MARGIN um above the SRAMs, and tall
+# enough for their cells at PORT_FLOP_DENSITY
 export PORT_FLOP_PORTS       = cand_out_*
 export PORT_FLOP_INSET       = 3.0
 export PORT_FLOP_STRIP       = 9.5
-export PORT_FLOP_MARGIN      = 4.0
+export PORT_FLOP_MARGIN      = 1.5
+export PORT_FLOP_DENSITY     = 0.35
 export PRE_GLOBAL_PLACE_TCL  = $(PART_DIR)/port_flops_hold.tcl
 export PRE_RESIZE_TCL        = $(PART_DIR)/port_flops_region.tcl
 

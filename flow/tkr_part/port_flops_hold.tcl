@@ -6,16 +6,17 @@
 source [file join [file dirname [info script]] port_flops.tcl]
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
+set ports [port_flop_ports $block]
+lassign [port_flop_box $block $ports] x0 y0 x1 y1
 set inset [ord::microns_to_dbu $::env(PORT_FLOP_INSET)]
 set count 0
-foreach bterm [port_flop_ports $block] {
+foreach bterm $ports {
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+    set y [expr {min(max([$box yMin], $y0), $y1)}]
     foreach inst [port_flop_chain $bterm] {
-        $inst setLocation [expr {[$core xMax] - $inset}] $y
+        $inst setLocation [expr {$x1 - $inset}] $y
         $inst setPlacementStatus FIRM
         incr count
     }
 }
-puts "port_flops_hold.tcl: $count cells held beside [llength [port_flop_ports $block]] output pins"
+puts "port_flops_hold.tcl: $count cells held beside [llength $ports] output pins"

@@ -8,18 +8,12 @@
 source [file join [file dirname [info script]] port_flops.tcl]
 
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set ports [port_flop_ports $block]
-set margin [ord::microns_to_dbu $::env(PORT_FLOP_MARGIN)]
-set ys [lmap bterm $ports { [[lindex [$bterm getBPins] 0] getBBox] yMin }]
-set ys [lsort -integer $ys]
-set x0 [expr {[$core xMax] - [ord::microns_to_dbu $::env(PORT_FLOP_STRIP)]}]
-set y0 [expr {max([$core yMin], [lindex $ys 0] - $margin)}]
-set y1 [expr {min([$core yMax], [lindex $ys end] + $margin)}]
+lassign [port_flop_box $block $ports] x0 y0 x1 y1
 
 set region [odb::dbRegion_create $block port_flops]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $x0 $y0 [$core xMax] $y1
+odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $block port_flops]
 $region addGroup $group
 set count 0
@@ -34,4 +28,4 @@ foreach bterm $ports {
 }
 puts [format "port_flops_region.tcl: %d cells in %.2f %.2f %.2f %.2f um" $count \
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
-    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns $y1]]
+    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]

@@ -203,34 +203,7 @@ puts "eco.tcl: $resized cells resized, $inserted hold buffers"
 # them against the extracted parasitics, with ECO_SLEW_MARGIN percent kept
 # back for the reroute. It comes last, since a split net keeps the SPEF of
 # the old one, and no timing is read after it.
-#
-# Scan-enable nets and their drivers are kept out of it. Both ECO reroutes
-# of r12 that let it resize their buffers stopped on DRT-1231, an SE pin of
-# an unchanged flop without an access point, the second one even with every
-# net of the cells within 1 um of a changed cell rerouted as well. The
-# scan-enable tree is timed in mode shift at 5 ns.
-set scan_enable_nets {}
-foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set scan_enable_nets [[$iterm getNet] getName] 1
-    }
-}
-set kept {}
-foreach name [dict keys $scan_enable_nets] {
-    set net [get_nets -quiet $name]
-    if {![llength $net]} {
-        error "eco.tcl: scan-enable net $name is not in the timer"
-    }
-    lappend kept $net
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        lappend kept [get_cells -of_objects $pin]
-    }
-}
-set_dont_touch $kept
-puts "eco.tcl: [dict size $scan_enable_nets] scan-enable nets kept out of the slew repair"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-unset_dont_touch $kept
 
 # ----------------------------------------------------------------------------
 # Legalize and reroute
@@ -264,18 +237,6 @@ foreach inst [$block getInsts] {
 
 puts "eco.tcl: [llength $changed] cells changed"
 
-# The router also stopped on DRT-1231 at an SE pin with the scan-enable
-# tree left out of the slew repair (r12, third run), on bank_out_data[774]
-# as in the first: its repair passes reopen nets around their markers, and
-# that pin had no access point left beside the new cells. With
-# ECO_REROUTE_SCAN_ENABLE = 1, every scan-enable net is therefore routed
-# afresh from its guides.
-if {$::env(ECO_REROUTE_SCAN_ENABLE)} {
-    foreach name [dict keys $scan_enable_nets] {
-        dict set ::touched_nets $name 1
-    }
-    puts "eco.tcl: [dict size $scan_enable_nets] scan-enable nets rerouted as well"
-}
 foreach name [dict keys $::touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -284,6 +245,73 @@ foreach name [dict keys $::touched_nets] {
 }
 puts "eco.tcl: [dict size $::touched_nets] nets rerouted"
 global_route -end_incremental
+
+# The router splits wires where its workers' boxes end, on gcell lines,
+# and leaves those ends without extension. Where such an end lies on a pin
+# of its own net beyond all of the pin's access points, a later worker that
+# starts on that line takes the pin in without an access point and stops on
+# DRT-1231. r13's routed top has 152 such nets, one of them at
+# u_merge.g_head[5].skip_row_q[4]/SI, where r14's reroute stopped in its
+# third pass, whose workers start on that line; r12's partition has 14,
+# with both SE pins where its ECO stopped. Their wires are removed, so that
+# the router routes them afresh from their guides.
+proc remove_split_ends {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set lines_x {}
+    foreach x [$grid getGridX] {
+        dict set lines_x $x 1
+    }
+    set lines_y {}
+    foreach y [$grid getGridY] {
+        dict set lines_y $y 1
+    }
+    set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+    set decoder [odb::dbWireDecoder]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set ends {}
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in $paths} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y extension
+                if {$extension == 0 && ([dict exists $lines_x $x] || [dict exists $lines_y $y])} {
+                    lappend ends [list $layer $x $y]
+                }
+            }
+        }
+        set hit 0
+        foreach iterm [$net getITerms] {
+            foreach shape [$iterm getGeometries] {
+                lassign $shape shape_layer rect
+                foreach end $ends {
+                    lassign $end layer x y
+                    if {$layer eq [$shape_layer getName] && [$rect xMin] <= $x && $x <= [$rect xMax]
+                            && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                        set hit 1
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    puts "eco.tcl: wires of $count nets with split ends on their pins removed"
+}
+
+remove_split_ends
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 if {![design_is_routed -verbose]} {
     error "eco.tcl: nets are left unrouted"

@@ -147,7 +147,7 @@ TOP_ECO_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
                    NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
 TOP_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_FLOOR=50 \
                    ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_STEP=10 ECO_SETUP_COST=30 \
-                   ECO_SLEW_MARGIN=10 ECO_REROUTE_SCAN_ENABLE=0
+                   ECO_SLEW_MARGIN=10
 
 top-eco: top-final
 	$(call TOP_STAGE,eco,final) \

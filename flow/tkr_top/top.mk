@@ -128,7 +128,7 @@ top-final: top-route
 # The last setup and hold misses of the extracted top are repaired on the
 # routed database (flow/common/eco.tcl), in a flow variant of its own whose
 # final report extracts the result afresh. The top's ECO then routes the
-# whole level again from its guides (eco_reroute.tcl).
+# whole level again from its guides (ECO_REROUTE_ALL).
 TOP_ECO_VARIANT  = $(TOP_VARIANT)_eco
 TOP_ECO_RESULTS  = $(TOP_WORK)/results/asap7/tkr_top/$(TOP_ECO_VARIANT)
 # The top can be placed, clocked and routed on the partition's views from
@@ -145,16 +145,17 @@ TOP_ECO_BASE     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_ECO_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
                    $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO_VARIANT)) \
                    NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
-TOP_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_FLOOR=50 \
+TOP_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_SETUP_FLOOR=50 \
                    ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_STEP=10 ECO_SETUP_COST=30 \
-                   ECO_SLEW_MARGIN=10
+                   ECO_SLEW_MARGIN=10 ECO_MAX_MOVE=2.0 ECO_REROUTE_ALL=1 \
+                   ECO_ROUTED_CHECK=$(ECO_ROUTED_CHECK) ECO_STOP_AFTER_ESTIMATE=$(ECO_STOP_AFTER_ESTIMATE)
 
 top-eco: top-final
 	$(call TOP_STAGE,eco,final) \
-	    --input flow/common/eco.tcl $(TOP_FLOW)/eco_reroute.tcl $(TOP_ECO_VIEW_FILES) \
+	    --input flow/common/eco.tcl $(TOP_ECO_VIEW_FILES) \
 	    --setting "$(TOP_ECO_SETTINGS)" \
 	    --output $(TOP_ECO_RESULTS)/6_1_fill.odb -- \
-	    $(TOP_ECO_BASE) run RUN_SCRIPT=$(PROJECT_DIR)/$(TOP_FLOW)/eco_reroute.tcl RUN_LOG_NAME_STEM=6_eco \
+	    $(TOP_ECO_BASE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	        ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_top.sdc $(TOP_ECO_SETTINGS)
 	@mkdir -p $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/reports/asap7/tkr_top/$(TOP_ECO_VARIANT)
 	$(call TOP_STAGE,eco_final,eco) \

@@ -33,6 +33,8 @@ r13     ``tkr_top``  gates split, routed       -7.2     -19.4      -40.1   0    
                      (clock-tree views)
 r14     ``tkr_top``  ECO of r13, rerouted      -767.2   -13,570.6  -11.0   0         0     6,408         r14_top_eco
                      (finished views)
+r14e    ``tkr_top``  ECO of r13 to its         -69.2    n/a        -5.0    0         n/a   n/a           r14e_eco_estimate
+                     global route
 r15     ``tkr_part`` bitonic sorter,           +24.2    0          -11.2   n/a       n/a   2,988         r15_part_sorter
                      detailed placement
 ======= ============ ====================== ======== ========== ======= ========= ===== ============= =================
@@ -48,5 +50,6 @@ are sign-off's, from its whole run on the routed top with the partition's
 clock-tree views before any ECO (the flow's final report read -424.9 ps of
 TNS). Those of r12 are sign-off's on
 the routed partition before its ECO, and those of r13 and r14 the flow's final
-reports, extracted, without a sign-off run. Those of r15 are the flow's after
-detailed placement, with hold before the clock tree.
+reports, extracted, without a sign-off run. Those of r14e are global-route
+estimates. Those of r15 are the flow's after detailed placement, with hold
+before the clock tree.

@@ -12,6 +12,13 @@
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
 
 # ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# r13 reached 5 markers after 5 passes and kept them until its 39th. The
+# last markers are left to route_fix.tcl, as at the partition.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 

@@ -66,13 +66,11 @@ part-floorplan: part-synth
 part-gpl: part-floorplan
 	$(call PART_STAGE,gpl,floorplan) \
 	    --input $(PART_FLOW)/place.mk flow/common/scan_stitch.tcl \
-	            $(PART_FLOW)/port_flops.tcl $(PART_FLOW)/port_flops_hold.tcl \
 	    --output $(PART_RESULTS)/3_3_place_gp.odb -- \
 	    $(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 part-place: part-gpl
 	$(call PART_STAGE,place,gpl) \
-	    --input $(PART_FLOW)/port_flops_region.tcl \
 	    --output $(PART_RESULTS)/3_place.odb -- \
 	    $(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(MAKE) --no-print-directory part-report PART_REPORT_STAGE=3_place PART_REPORT_AFTER=place

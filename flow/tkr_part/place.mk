@@ -6,18 +6,6 @@
 export PLACE_DENSITY         = 0.60
 export TNS_END_PERCENT       = 100
 
-# List output registers beside their east pins (port_flops*.tcl): held
-# there through global placement, then kept in a strip PORT_FLOP_STRIP um
-# wide along the east edge, PORT_FLOP_MARGIN um above the SRAMs, and tall
-# enough for their cells at PORT_FLOP_DENSITY
-export PORT_FLOP_PORTS       = cand_out_*
-export PORT_FLOP_INSET       = 3.0
-export PORT_FLOP_STRIP       = 9.5
-export PORT_FLOP_MARGIN      = 1.5
-export PORT_FLOP_DENSITY     = 0.35
-export PRE_GLOBAL_PLACE_TCL  = $(PART_DIR)/port_flops_hold.tcl
-export PRE_RESIZE_TCL        = $(PART_DIR)/port_flops_region.tcl
-
 # Every repair before routing works to 80% of the slew limit and 90% of the
 # capacitance limit. With no margin, r12 ended with 225 pins over 250 ps.
 export SLEW_MARGIN           = 20

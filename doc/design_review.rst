@@ -73,9 +73,10 @@ The findings on the plan are listed in the following table.
      - serious
      - Every copy is placed R0 with its origin on a 192 nm grid, and the north
        row's channel edge faces a north channel along the die edge.
-     - CI floorplan check (eight R0 copies on the 192 nm grid), then a
-       top-level pin-access check and detailed route with the placed abstract
-     - open
+     - CI floorplan check (eight R0 copies on the 192 nm grid), and the
+       top of r16 routed on the finished abstract with no violation, LVS
+       passing
+     - closed (r16)
    * - R5
      - k = 20 is accepted while idle. The merge then runs to edge 30, past the
        selection at 27, and the gather ends at 53, past the limit of 52. A
@@ -108,7 +109,7 @@ The findings on the plan are listed in the following table.
        direction and layer and held under 60% of the M4 and M6 tracks, and the
        north row has its own channel.
      - top global route with no overflow, with its congestion map in the run
-       record
+       record; r16: no overflow, north channel at 74% of its tracks
      - open
 
 2 Cases worked through the fixed design

@@ -17,17 +17,18 @@ tkr_part,wire_length_um,332259
 tkr_top,bench_channels_per_cycle,64
 tkr_top,bench_fp4_latency_cycles,41
 tkr_top,bench_row_latency_cycles,42
-tkr_top,cell_area_um2,6380.03
+tkr_top,cell_area_um2,6355.77
 tkr_top,core_area_um2,130667
 tkr_top,die_area_um2,132284
 tkr_top,excepted_endpoints,72
 tkr_top,exceptions,8
 tkr_top,fp4_latency_spread_cycles,0
-tkr_top,hold_slack_ns,-0.040075
+tkr_top,hold_slack_ns,-0.021501
 tkr_top,max_delays_ns,0.888889
 tkr_top,multicycles,9
 tkr_top,period_ns,0.888889
-tkr_top,setup_slack_ns,-0.071866
+tkr_top,power_mw,407.524
+tkr_top,setup_slack_ns,-0.04154
 tkr_top,synth_cells,29535
-tkr_top,timed_endpoints,55658
-tkr_top,wire_length_um,849535
+tkr_top,timed_endpoints,55649
+tkr_top,wire_length_um,855948

@@ -14,5 +14,3 @@ set_global_routing_layer_adjustment M5 0.12
 
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-source [file join [file dirname [info script]] .. common clock_nets.tcl]

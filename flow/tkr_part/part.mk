@@ -85,7 +85,7 @@ part-cts: part-place
 
 part-grt: part-cts
 	$(call PART_STAGE,grt,cts) \
-	    --input $(PART_FLOW)/route.mk $(PART_FLOW)/fastroute.tcl flow/common/clock_nets.tcl \
+	    --input $(PART_FLOW)/route.mk $(PART_FLOW)/fastroute.tcl \
 	    --output $(PART_RESULTS)/5_1_grt.odb -- \
 	    $(PART_ORFS) do-5_1_grt
 	$(PYTHON) flow/common/check_route.py grt $(PART_LOGS)/5_1_grt.log

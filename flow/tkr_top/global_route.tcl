@@ -4,7 +4,6 @@
 # ============================================================================
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-source [file join [file dirname [info script]] .. common clock_nets.tcl]
 
 # Capacity kept back for the detailed router, by layer. With none kept
 # back on M3, M5 and M7 the global route had no overflow, but the detailed

@@ -99,7 +99,7 @@ top-cts: top-place
 # Global routing fails on any overflow that its congestion iterations leave
 top-grt: top-cts
 	$(call TOP_STAGE,grt,cts) \
-	    --input $(TOP_FLOW)/route.mk $(TOP_FLOW)/global_route.tcl flow/common/clock_nets.tcl \
+	    --input $(TOP_FLOW)/route.mk $(TOP_FLOW)/global_route.tcl \
 	    --output $(TOP_RESULTS)/5_1_grt.odb -- \
 	    $(TOP_ORFS) do-5_1_grt
 	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=5_1_grt TOP_REPORT_AFTER=grt

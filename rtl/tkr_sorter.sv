@@ -217,14 +217,20 @@ module tkr_sorter
     .gated_clk (survivor_clk)
   );
 
+  logic [SURVIVORS-1:0][VALUE_WIDTH-1:0] merged_value;
+  logic [SURVIVORS-1:0][LANE_WIDTH-1:0]  merged_lane;
+
+  for (genvar k = 0; k < SURVIVORS; k++) begin : g_survivor
+    assign merged_value[k] = merged_entry[k][ENTRY_WIDTH-1:LANE_WIDTH];
+    assign merged_lane[k] = merged_entry[k][LANE_WIDTH-1:0];
+  end
+
   always_ff @(posedge survivor_clk) begin
     survivor_first <= group_first;
     survivor_last <= group_last;
     survivor_beat <= group_beat;
-    for (int k = 0; k < SURVIVORS; k++) begin
-      survivor_value[k] <= merged_entry[k][ENTRY_WIDTH-1:LANE_WIDTH];
-      survivor_lane[k] <= merged_entry[k][LANE_WIDTH-1:0];
-    end
+    survivor_value <= merged_value;
+    survivor_lane <= merged_lane;
   end
 
 endmodule

@@ -595,7 +595,9 @@ Skew across the hierarchy          at most 97        330.3
 ================================== ================= ==================
 
 The figures of r13 and r12 were measured on the routed, extracted
-databases with the partition's own parasitics in each copy. Each level
+databases with the partition's own parasitics in each copy. The top of r16
+with the partition of r12 reads 248.5 ps of skew across the hierarchy, with
+the mean arrivals spread over 173.1 ps (own check, SS). Each level
 keeps its register groups aligned by delay buffers in front of the clock
 gate or leaf buffer of an early group, and every net of the clock network
 is routed as a clock net on M4 and above. The top balances its registers

@@ -44,7 +44,7 @@ from.
 | Hold, partition (FF) | WNS >= 0 | -1.6 ps | r12 sign-off, fb576d9 |
 | Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | 826 ps; 164.1 ps; 52.2 ps | r12 sign-off, fb576d9 |
 | Setup and hold, flat | met | func setup -56.9 ps at SS (231 endpoints), hold -33.2 ps at FF (450) | r16 top with r12 partition, extracted, 671e1a9 |
-| Clock skew across the hierarchy | at most 100 ps | see `signoff/pending` | r16 top with r12 partition |
+| Clock skew across the hierarchy | at most 100 ps | 248.5 ps at SS, mean arrivals spread 173.1 ps | r16 top with r12 partition, extracted, 671e1a9 |
 | Static IR drop | 3% summed; top 2% | top 3.07% (VDD), 3.09% (VSS); partition 0.44% | r16 and r12 sign-off |
 | SLVT share | at most 28% a level | 6.1% top, 12.1% partition | r16 and r12 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |

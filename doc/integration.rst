@@ -10,7 +10,7 @@ clock, one asynchronous reset, one supply pair and 18 scan chains. What each
 port carries is specified in *Tirano-TKR interface*, and the design in
 *Tirano-TKR specification*.
 
-The figures below come from the routed top of run r13, assembled with the
+The figures below come from the routed top of run r16, assembled with the
 routed partition of run r12, which are the databases that the hand-off
 views are written from. Neither level is signed off, and section 9 lists
 every open item with its figure. Setup is given at SS (0.63 V, 100 C) and
@@ -25,8 +25,8 @@ hold at FF.
 
 The die is a rectangle of 434.688 x 304.320 um (132,284 um2, 1.428:1) with
 its origin at the lower left corner and its long side west to east (run
-r11, unchanged in r13). It holds the eight partitions in two rows and a top
-column of 50.736 um along the east edge, as given in *Tirano-TKR
+r16, unchanged since r11). It holds the eight partitions in two rows and a
+top column of 50.736 um along the east edge, as given in *Tirano-TKR
 specification*, section 5.1. The block routes signals on M1 to M7, and M8
 and M9 carry only its supply grid (section 2).
 
@@ -35,7 +35,7 @@ and M9 carry only its supply grid (section 2).
 
 Every signal pin is a rectangle at the die edge, 0.4 um deep, 0.024 um wide
 on M4 and M5 and 0.032 um wide on M6. The pins of each edge are given in the
-following table, as queried from the r13 database by ``make handoff``.
+following table, as queried from the r16 database by ``make handoff``.
 
 ====== ===== ================= ===================== ===================================================
 Edge   Pins  Layers            Span (um)             Ports
@@ -67,7 +67,7 @@ layer and centre.
 
 The block has one supply pair, VDD and VSS, at 0.63 V at SS. Each rail has
 one pin, which is its M9 grid. The straps of the upper layers are given in
-the following table (``flow/tkr_top/setup.tcl``, counted in the r13
+the following table (``flow/tkr_top/setup.tcl``, counted in the r16
 database). VDD and VSS alternate, so each rail has one strap per pitch.
 
 ====== ============ =========== ========== ================= =================== ==================
@@ -90,7 +90,7 @@ from VDD by half a pitch in both directions. Each site is a 16 um pad over
 the two M9 straps of its rail that lie under it, and sign-off takes it as an
 ideal source at four points along each of those straps. The sites are given
 in the following table (``flow/tkr_top/bumps.py`` on the top grid, 560
-source points per rail in the sign-off configuration of the top).
+source points per rail in the sign-off configuration of the top, r16).
 
 ====== ============================= ======================== =======
 Rail   Pad centres (um)              Range                    Sites
@@ -114,14 +114,14 @@ and 3 mW for each ``fakeregfile_128x64``.
 Level        Share   Drop (mV)   Measured, VDD and VSS                Run
 ============ ======= =========== ==================================== =========
 ``tkr_part`` 1.0%    6.3         0.44% (2.77 mV), 0.40% (2.52 mV)     r12
-``tkr_top``  2.0%    12.6        1.50% (9.43 mV), 1.08% (6.81 mV)     r11
-Sum          3.0%    18.9        1.94%                                r11, r12
+``tkr_top``  2.0%    12.6        3.07% (19.3 mV), 3.09% (19.5 mV)     r16
+Sum          3.0%    18.9        3.51%, 3.49%                         r16, r12
 ============ ======= =========== ==================================== =========
 
-The drop of the r13 top has not been computed (section 9). On the workload
-run at SS each partition draws 49.7 mW (r12) and the top's own cells
-9.43 mW (r11), about 407 mW for the block. These figures rest on the SRAMs'
-typical-only views and are estimates.
+The top of r16 exceeds its share on both rails, so the sum exceeds the
+limit (section 9). On the workload run at SS each partition draws 49.7 mW
+(r12) and the top's own cells 10.1 mW (r16), 407.5 mW for the block (r16).
+These figures rest on the SRAMs' typical-only views and are estimates.
 
 
 3 Clock
@@ -133,34 +133,38 @@ budget of section 6 counts from the mean clock arrival at the block's
 registers, not from the ``clk`` pin. The chip's clock tree must therefore
 deliver ``clk`` early by the block's insertion delay, so that the mean
 arrival inside the block lines up with the clock of the matrix engine and
-the other neighbours. With the r13 tree, ``clk`` must arrive 558.7 ps at SS
-(417.3 ps at TT, 337.3 ps at FF) before the mean clock edge of the
+the other neighbours. With the r16 tree, ``clk`` must arrive 570.7 ps at SS
+(425.5 ps at TT, 343.4 ps at FF) before the mean clock edge of the
 neighbours' registers. The clock figures are given in the following table.
-The row marked as being redesigned will change with the top's clock tree.
+The row marked as being redesigned follows the clock budget of *Tirano-TKR
+specification*, section 6.1 (Clock budget), and will change with the top's
+clock tree.
 
 ============================================== ================================ ==============
 Figure                                         Value                            Run
 ============================================== ================================ ==============
 Setup and hold uncertainty closed with         27 ps and 8 ps                   SDC
 Derates (OCV), cells and nets                  5% early and late, 10% on SRAMs  SDC
-**Clock budget at clk (being redesigned)**     **insertion 558.7 ps at SS to    **r13**
+**Clock budget at clk (being redesigned)**     **insertion 570.7 ps at SS to    **r16**
                                                the top's registers**
-Insertion to the top's registers, TT and FF    417.3 ps and 337.3 ps            r13
-Spread of the top's registers at SS            219.1 ps                         r13
-Largest offset of a port register from the     185.1 ps                         r13
-mean at SS
+Insertion to the top's registers, TT and FF    425.5 ps and 343.4 ps            r16
+Spread of the top's registers at SS            147.0 ps                         r16
+Port register furthest from the mean at SS     110.8 ps                         r16
+Arrival at the partitions' ``clk`` pins        352.1 to 381.8 ps SS,            r16
+                                               208.8 to 237.9 ps FF
 Partition registers after its ``clk`` pin      310.6 ps SS, 226.7 ps TT,        r12
                                                180.8 ps FF
 Spread of a partition's registers at SS        104.2 ps                         r12
-Skew across the hierarchy, limit 100 ps        316.6 ps at SS, 256.3 ps at FF   r11 with r12
-Clock pin slew at TT, limit 60 ps              303.0 ps on 170 of 7,342 pins    r13
+Skew across the hierarchy, limit 100 ps        248.5 ps at SS, 172.6 ps at FF   r16 with r12
+Clock pin slew at TT, limit 60 ps              248.9 ps on 154 of 7,343 pins    r16
 ============================================== ================================ ==============
 
-The insertion and spread figures are those of the sign-off runs, and the
-skew across the hierarchy is the project's flat check on both levels, which
-stops on the r13 top (section 9). The resolved SDC of the hand-off names the
-register nearest the mean as the reference of every port delay, so a timing
-run on the hand-off views needs no separate latency setting.
+The insertion and spread figures are those of the sign-off runs, the
+arrivals at the partitions' pins come from the flow's final report, and the
+skew across the hierarchy is the project's flat check on both levels. The
+resolved SDC of the hand-off names the register nearest the mean as the
+reference of every port delay, so a timing run on the hand-off views needs
+no separate latency setting.
 
 
 4 Reset
@@ -198,8 +202,8 @@ chains are given in the following table.
 Chain       Ports                                       Level                    Flops      Inverting Run
 =========== =========================================== ======================== ========== ========= ===
 2p and 2p+1 ``scan_in[2p+1:2p]``, ``scan_out[2p+1:2p]`` ``u_part_p``, p = 0 to 7 2,053 each yes       r12
-16          ``scan_in[16]``, ``scan_out[16]``           top                      3,671      yes       r11
-17          ``scan_in[17]``, ``scan_out[17]``           top                      3,670      no        r11
+16          ``scan_in[16]``, ``scan_out[16]``           top                      3,671      yes       r16
+17          ``scan_in[17]``, ``scan_out[17]``           top                      3,670      no        r16
 =========== =========================================== ======================== ========== ========= ===
 
 Each flop is an ``SDFHx1`` with only an inverted output and no chain holds an
@@ -207,10 +211,10 @@ inverter, so a chain with an odd number of flops inverts from ``scan_in`` to
 ``scan_out``. The flow stitches each chain by location after global
 placement, and writes the order of its flops from ``scan_in`` to
 ``scan_out`` to ``scan_chains.txt`` in the results folder of each level.
-The top of r13 was built from the placed database of r11 and keeps its
-chains. The longest chain shifts in 18.4 us at 5 ns. The scan shift
-simulation passed through all 18 chains on the routed netlists of r11 and
-r12, and has not been run on r13.
+The top of r16 was built from synthesis, so its chains were stitched anew.
+The longest chain shifts in 18.4 us at 5 ns. The scan shift simulation
+passed through all 18 chains on the routed netlists of r11 and r12, and
+has not been run on r16.
 
 
 6 Timing budgets and loads
@@ -285,11 +289,12 @@ the final databases, with no file edited by hand. By default it reads the
 top's results folder that the sign-off configuration of the top reads
 (``build/top/results/asap7/tkr_top/base_eco``) and the partition views that
 the top's GDS takes (``TOP_ECO_VIEWS``). The views of this document were
-built from the r13 top and the r12 partition views with the following
-command, in 2 min 7 s on one CPU::
+built from the r16 top and the r12 partition views with the following
+command, in 1 min 57 s on one CPU::
 
-    make handoff HANDOFF_TOP_RESULTS=build/top/results/asap7/tkr_top/base_views \
-        HANDOFF_PART_VIEWS=build/part/views_r12 HANDOFF_TOP_RUN=r13 HANDOFF_PART_RUN=r12
+    taskset -c 8 make handoff HANDOFF_TOP_RESULTS=/work/main/build/top/results/asap7/tkr_top/base \
+        HANDOFF_PART_VIEWS=/var/cache/tkr-build/part/views_r12 HANDOFF_TOP_RUN=r16 HANDOFF_PART_RUN=r12 \
+        HANDOFF_DIR=/var/cache/tkr-scratch/handoff_r16 HANDOFF_LOGS=/var/cache/tkr-scratch/handoff_r16_logs
 
 A missing source fails the target, and ``make handoff-bad`` shows each of its
 checks failing on a bad input. The views are listed in the following table,
@@ -298,13 +303,13 @@ with their sizes from that build.
 ================================= ============ ===============================================================
 File                              Size         Content
 ================================= ============ ===============================================================
-``tkr_top/tkr_top.gds``           132.8 MB     The routed top with the eight partitions merged in, the file
+``tkr_top/tkr_top.gds``           132.7 MB     The routed top with the eight partitions merged in, the file
                                                that the top's DRC and LVS judge
 ``tkr_top/tkr_top_flat.v``        9.7 MB       ``tkr_top`` and ``tkr_part`` (once) in one file, without supply
                                                pins, as flat timing and the scan shift read them
 ``tkr_part/tkr_part.lef``         0.55 MB      Partition abstract
 ``tkr_part/tkr_part_*.lib``       2.8 MB each  Partition timing at SS, TT and FF (slow, typ, fast)
-``tkr_top/tkr_top_*.spef``        101.7 MB     Top parasitics, slow and fast (one file each)
+``tkr_top/tkr_top_*.spef``        102.1 MB     Top parasitics, slow and fast (one file each)
 ``tkr_part/tkr_part_*.spef``      58.4 MB      Partition parasitics, slow and fast (one file each)
 ``tkr_top/tkr_top_func.sdc``      1.1 MB       Top constraints of mode func, resolved at SS
 ``tkr_top/tkr_top_shift.sdc``     1.1 MB       Top constraints of mode shift, resolved at SS
@@ -321,10 +326,9 @@ The target checks that the GDS holds eight R0 copies of ``tkr_part``, each
 with exactly the shapes of the partition's own GDS and the outline of its
 LEF, and that every master of the flat netlist is a module of that file or
 an ASAP7 or SRAM cell. The LEF and Liberty are those of the partition views
-that the top's GDS and its sign-off run took (r12). The r13 top itself was
-routed on the partition's clock-tree LEF, whose obstructions differ
-(section 9). Slow and fast parasitics are one extraction, because ASAP7 has
-one set of extraction rules. The SDC of each mode is written by OpenSTA
+that the top's GDS and its sign-off run took (r12), and the r16 top was
+routed on the same LEF. Slow and fast parasitics are one extraction, because
+ASAP7 has one set of extraction rules. The SDC of each mode is written by OpenSTA
 after the constraints are read with the level's slow parasitics and the
 tree propagated, so the port delays name a register clock pin as their
 reference and the files need nothing of the sign-off installation.
@@ -341,9 +345,8 @@ North inputs                  173    600        15
 ``scan_out``                  2      600        -7         10 fF
 ============================= ====== ========== ========== ========
 
-The r13 views carry the fault of section 9 on ``fp4_last``, whose register
-is never clocked, so ``fp4_last`` on the east edge of these views does not
-follow *Tirano-TKR interface*, section 2.2.
+The top of r13 had an unclocked ``fp4_last`` register, and the top of r16
+does not.
 
 
 9 Open items
@@ -356,30 +359,30 @@ the block is not signed off.
 ================================ =================================================================== ===========
 Item                             Figure                                                              Run
 ================================ =================================================================== ===========
-``fp4_last`` unclocked           The flow's gate cloning left the copy                               r13
-                                 ``clone_1_u_fp4_out.u_out_gate.u_icg_c1`` without its clock, so
-                                 ``u_fp4_out.fp4_last`` is never clocked. Structure, crossings,
-                                 constraints, equivalence, RTL comparison and 12 of 24 gate-level
-                                 runs fail on it, and power and drop could not run
-Top setup and hold               Setup -71.9 ps at SS (18 endpoints, ``u_part_7/cand_out_value[33]``  r13
-                                 to ``u_merge``), hold -40.1 ps at FF (129 endpoints in
-                                 ``u_gather``), shift hold -18.05 ps at SS
-Top LVS                          6 shorts, two into ``u_part_1``, routed on the partition's          r13
-                                 clock-tree LEF
-Top macros                       12 differences from the LEF that the layout was made with           r13
-Top clocks and electrical        Clock pin slew 303.0 ps at TT (limit 60); 271 pins over the 320 ps  r13
-                                 slew limit at SS, worst 589.7 ps; one net at 94.9 fF against 92.16
-Levels                           The partition's own sign-off run is open, so the top's levels       r12, r13
-                                 check is open
+Top setup and hold               Setup -41.5 ps at SS (103 endpoints, ``u_part_3/cand_out_valid[0]`` r16
+                                 to ``u_merge.u_head_gate.u_icg/ENA``), hold -21.5 ps at FF (332
+                                 endpoints, ``u_fill.fill_data[18]`` to ``u_part_4``), shift hold
+                                 -7.6 ps at SS, hold -4.1 ps at TT in func and -8.0 ps in shift
+Top clocks and electrical        Clock pin slew 248.9 ps at TT (limit 60) on 154 of 7,343 pins; 53   r16
+                                 pins over the 320 ps slew limit at SS, worst 391.9 ps, and 1 at TT
+                                 (320.5 ps)
+Top static drop                  3.07% on VDD and 3.09% on VSS against the top's 2% share (section   r16
+                                 2.3); r11 read 1.50%, and the cause of the difference was not
+                                 traced
+Levels                           The partition's own sign-off run is open and its RTL has changed    r12, r16
+                                 since, so the top's levels check is open
 Partition setup and hold         Setup -46.7 ps at SS on ``cand_out_value[33]`` (7 endpoints),       r12
                                  hold -1.6 ps at FF from ``cand_in_index[19]`` (7 endpoints)
 Partition clocks and electrical  Port skew 52.2 ps against 44.4, clock slew 164.1 ps at TT on 12     r12
                                  pins; 225 pins over the 250 ps slew limit at SS, worst 826 ps;
                                  ``scan_in[1]`` without a port buffer
-Flat timing                      Func setup -105.3 ps at SS (198 endpoints), hold -39.6 ps at FF     r11 with r12
-                                 (123); on the r13 top the check stops on ``fp4_last``
-Skew across the hierarchy        316.6 ps at SS and 256.3 ps at FF against 100 ps                    r11 with r12
-Channel use                      North channel at 75% of its M4 and M6 tracks against 60%            r11
-Survivor sorter                  Rank sorter in place of the partial bitonic sorter, a deviation     n/a
-                                 listed as D1 in *Tirano-TKR design review*
+Flat timing                      Func setup -56.9 ps at SS (231 endpoints), hold -33.2 ps at FF in   r16 with r12
+                                 func and shift (450), shift setup met
+Skew across the hierarchy        248.5 ps at SS and 172.6 ps at FF against 100 ps, mean arrivals     r16 with r12
+                                 spread over 173.1 ps at SS
+Channel use                      North channel at 74% of its M4 and M6 tracks against 60%, middle    r16
+                                 channel at 53%
+Survivor sorter                  The r12 partition has a rank sorter in place of the partial bitonic r12, r15
+                                 sorter. The RTL has had the bitonic sorter since r15 (D1 of
+                                 *Tirano-TKR design review*), and no partition of it is routed yet
 ================================ =================================================================== ===========

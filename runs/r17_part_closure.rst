@@ -83,10 +83,21 @@ route stopped on::
 
 The input delays of the partition are measured from one register chosen
 as the mean clock arrival when the SDC is read after the tree
-(``u_list.entry_value[114]`` here). Whether that register, behind delay
-buffers, arrives earlier at global route than after the tree, which would
-make every input early by the same amount, was not checked before the
-session ended. It is the first thing to read in the next run.
+(``u_list.entry_value[114]`` here). A scratch session on the same
+``4_cts.odb`` and ``4_cts.sdc``, with the flow's layer settings and a
+global route of five iterations, reads this path as met at FF::
+
+     174.1   reference register's clock (u_list.entry_value[114], behind
+             two clock delay buffers and its gate)
+     261.3   data arrival at act_valid_q[1]/D
+     213.7   act_valid_q[1]/CLK
+      34.5   slack (MET)
+
+The flow's -113.9 ps on the same endpoint therefore does not come from the
+tree or the global route alone. What the flow's stage differs in (its setup
+repair before the hold repair, or the full congestion iterations) was not
+found before the session ended, and is the first thing to read in the next
+run.
 
 5. Not run
 ==========

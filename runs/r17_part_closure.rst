@@ -93,7 +93,7 @@ global route of five iterations, reads this path as met at FF::
      213.7   act_valid_q[1]/CLK
       34.5   slack (MET)
 
-The flow's -113.9 ps on the same endpoint therefore does not come from the
+At SS the same session reads +96.6 ps. The flow's -113.9 ps on the same endpoint therefore does not come from the
 tree or the global route alone. What the flow's stage differs in (its setup
 repair before the hold repair, or the full congestion iterations) was not
 found before the session ended, and is the first thing to read in the next

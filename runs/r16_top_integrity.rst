@@ -77,6 +77,10 @@ Against r13 the setup miss fell from 71.9 to 41.5 ps, hold from 40.1 to
 4. Not run
 ==========
 
-No ECO and no flat timing were run on this top. The partition views are
+An ECO of this top (``make top-eco -o top-final``, the reworked
+``eco.tcl``) kept 561 of 574 edits and estimated setup at -6.8 ps at
+global route, but its reroute of the whole level was stopped at the
+session's end, so no ECO result exists. Flat timing and skew were run
+with the r12 partition (``signoff/pending``). The partition views are
 those of r12, so the list outputs and the partition's own misses are
 r12's.

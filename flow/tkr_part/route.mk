@@ -14,6 +14,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # partition's own are set again just before routing.
 export PRE_GLOBAL_ROUTE_TCL = $(PART_DIR)/fastroute.tcl
 
+# The upper clock nets route on M5 and M6 only. On M4 and up, the 30
+# congestion iterations led the level-2 tree nets through short M3 and M4
+# steps (337 um for a BUFx8), and the registers spread 77.0 ps at SS after
+# global routing against 37.4 ps after the tree. On M5 and M6 they spread
+# 41.1 ps, and setup before repair went from -158.8 to -34.4 ps.
+export MIN_CLK_ROUTING_LAYER = M5
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

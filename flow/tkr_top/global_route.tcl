@@ -3,7 +3,7 @@
 # Routing layers and capacity margins of tkr_top
 # ============================================================================
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
 
 # Capacity kept back for the detailed router, by layer. With none kept
 # back on M3, M5 and M7 the global route had no overflow, but the detailed

@@ -111,3 +111,5 @@ if {$route} {
 }
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end

@@ -39,5 +39,9 @@ export PART_CLOCK_SKEW             = 60
 
 # Most registers behind one clock gate copy (clock_trunk.tcl, gate_clone.tcl)
 export CLOCK_GATE_MAX_SINKS        = 24
+# A copy also spans at most CLOCK_GATE_MAX_SPAN um. Split by count alone,
+# u_gather's gate left 13 issue station registers on one leaf net of 268 um,
+# clocked 124 ps after the mean at global route.
+export CLOCK_GATE_MAX_SPAN         = 60
 # Registers within this span (um) in x and y stay behind one gate
 export CLOCK_GATE_COMPACT_SPAN     = 30

@@ -11,6 +11,11 @@
 # keeps those of the floorplan otherwise
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
 
+# The upper clock nets route on M5 to M7, as in the partition. With the
+# gates split at 60 um, the registers spread 43.6 ps at SS at global route
+# on M5 and up, against 65.7 ps on M4 and up (early partition views).
+export MIN_CLK_ROUTING_LAYER = M5
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

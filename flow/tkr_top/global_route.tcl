@@ -12,21 +12,17 @@ set_routing_layers -signal M2-M7 -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
 # kept back on every layer overflowed by 2,366 on the vertical layers. The
 # fill stations have since moved beside the entry register.
 #
-# M6 carries 24% of its capacity at the top and reaches no pins, so it keeps
-# 0.15 back. With 0.20, one M6 edge at the west edge of the fill entry box
-# (x = 190.4 um, y = 294 to 299 um) stayed one track over after the router's
-# last extra iteration (r11), where the fill buses, the channel-edge nets
-# and the fill entry's clock leave the box westward.
-#
-# M4 keeps 0.15 back. With the top's clock gates split (r13), the global
-# route ended without overflow, but its incremental pass after the wire
-# repair stopped on horizontal edges one track over in the north channel
-# beside fill station 1 (x = 281.0 um, y = 291.8 to 301.5 um), among the
-# fill buses and a leaf of u_gather's clock.
+# M4 and M6 keep 0.10 back. They carry the horizontal runs at the west edge
+# of the fill entry box (x = 190.4 um, y = 292 to 300 um), where the fill
+# buses, the channel-edge nets and the fill entry's clock leave the box
+# westward. With the upper clock nets on M5 and up and 0.15 kept back, the
+# incremental route after hold repair stopped there with seven edges one
+# track over (GRT-0232, r19). Larger reserves had overflowed in this area
+# before, on M6 at the same edge (r11) and on M4 beside fill station 1 (r13).
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
 

@@ -1,0 +1,84 @@
+==================================================
+r19: upper clock nets on M5 and up, at both levels
+==================================================
+
+The build folder did not survive into this run, so ``tkr_part`` was built
+again from synthesis at commit 0c53360 (8 threads, CPUs 0 to 7). Up to the
+clock tree it matched r18: the global route of its tree, before any repair,
+gave the same register arrivals to the tenth of a ps. Figures are SS for
+setup and FF for hold, in ps. Register arrivals were read by
+``flow/common/clock_spread.tcl`` (minimum, 5th and 95th percentile, maximum)
+on ``4_cts.odb``, either with placement parasitics or after a global route
+with the stage's own layer reserves and 30 congestion iterations, before any
+repair.
+
+
+1. Cause
+========
+
+r18 found that the partition's level-2 clock nets grew from about 150 um to
+237 to 337 um during the congestion iterations and took short M3 and M4
+steps. The tree builder stops its H-tree once a region holds 15 sinks or
+fewer, so each level-2 buffer drives 9 to 16 leaf buffers across a quarter
+of the block, and that net is as long as the quarter. On M4 it shares the
+most crowded horizontal layer with the signal nets, and its detours there
+are resistive. On M5 and M6 the same nets are wider, lower in resistance
+and less crowded.
+
+
+2. Partition probes
+===================
+
+Four trees and two layer ranges were routed globally from the same
+placement. ``-num_static_layers 3`` and ``4`` built the same tree as the
+base, since the H-tree still stopped at 15 sinks a region, and were not
+routed. Smaller clusters gave a deeper tree.
+
+=============================== ======= ======= ======= ======= =======
+Tree and clock layers           min     p5      p95     max     spread
+=============================== ======= ======= ======= ======= =======
+Base, after the tree            303.9   306.0   325.9   341.3   37.4
+Base, M4 to M6 (as r18)         315.6   319.6   357.2   392.6   77.0
+Base, M5 and M6                 311.2   314.6   339.9   352.3   41.1
+Clusters of 12 in 20 um, M4     308.7   314.2   346.3   359.8   51.0
+Clusters of 12 in 20 um, M5     global route overflowed (GRT-0116)
+Clusters of 8 in 15 um, M4      347.6   352.5   384.3   512.1   164.6
+Clusters of 8 in 15 um, M5      349.9   354.8   388.2   492.0   142.1
+=============================== ======= ======= ======= ======= =======
+
+At FF the base spread 77.9 ps on M4 and 32.4 ps on M5. Before repair the
+global route of the base tree read setup -158.8 ps and hold -44.5 ps on M4,
+and -34.4 ps and -2.4 ps on M5. The three ``act_valid_q`` registers, r18's
+port skew miss at 392.6 ps, are no longer among the latest. The longest
+upper net is still 284 um of guides (``clknet_2_2_0_clk_regs``), but on M5
+and M6 its leaves arrive within the spread above.
+
+``flow/tkr_part/route.mk`` now sets ``MIN_CLK_ROUTING_LAYER = M5``. With it
+the flow's own global route stage ended without overflow at setup +1.0 ps
+and hold +2.5 ps after repair, with 620 hold buffers (r18: 979) and 26,904
+cells.
+
+
+3. Top probes
+=============
+
+The top was built to its tree on the partition's clock-tree views
+(``make part-views-early``), only to judge the tree. Its registers fell
+into 263 groups between 356.5 and 611.3 ps at SS before alignment, and the
+alignment target was set by the latest partition pin plus the partition's
+internal tree less the planned 60 ps, 621.0 ps.
+
+=============================== ======= ======= ======= ======= =======
+Gate split and clock layers     min     p5      p95     max     spread
+=============================== ======= ======= ======= ======= =======
+By count, M4 to M7              602.4   621.4   645.8   708.2   105.7
+By count, M5 to M7              593.5   610.4   632.0   759.6   166.1
+At most 60 um, M4 to M7         607.4   623.8   664.5   673.1   65.7
+At most 60 um, M5 to M7         592.8   604.6   626.7   636.3   43.6
+=============================== ======= ======= ======= ======= =======
+
+Split by count alone, ``u_gather``'s gate left 13 issue station registers
+on one leaf net of 268 um (``clknet_1_0__leaf_u_gather.gather_clk_c6``),
+which arrived at 708 to 760 ps. With each copy held to 60 um the gate
+became 33 copies instead of 15, and that leaf is gone. ``flow/tkr_top``
+now sets ``CLOCK_GATE_MAX_SPAN = 60`` and ``MIN_CLK_ROUTING_LAYER = M5``.

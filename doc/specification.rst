@@ -600,18 +600,18 @@ with the partition of r12 reads 248.5 ps of skew across the hierarchy, with
 the mean arrivals spread over 173.1 ps (own check, SS). Each level
 keeps its register groups aligned by delay buffers in front of the clock
 gate or leaf buffer of an early group. The clock nets above the leaves are
-routed on M4 and above, and the leaf nets on any signal layer. The top balances its registers
+routed on M5 and above, and the leaf nets on any signal layer. The top balances its registers
 to the partition's registers, whose mean insertion the partition's
 Liberty view gives as the middle of its clock tree arcs.
 
-At both levels the register spread grows between the tree and the global
-route because the upper nets of the tree are long and unbuffered, and
-global routing lengthens them in congested areas. In r18 the partition's
-registers spread over 21.6 ps after the tree and 77.0 ps at global route
-(SS), with its latest leaves fed over level-2 nets of 237 and 281 um, and
-a column branch of the top took 198 ps of wire delay. The tree must
-therefore keep its upper nets short, or repeat them, before the budget
-above can be met.
+At both levels the upper nets of the tree are long, because the tree builder
+stops dividing a region once it holds 15 leaves or fewer. Routed on M4 and
+above, those nets were led through short M3 and M4 steps in congested areas,
+and the register spread grew between the tree and the global route (r11,
+r13, r16 and r18). On M5 and above the partition's registers spread 41.1 ps
+at SS at global route against 77.0 ps on M4 (37.4 ps after the tree). At
+the top, clock gate copies also span at most 60 um, and its registers spread
+43.6 ps at global route against 105.7 ps before (run r19).
 
 
 7 Reset

@@ -43,6 +43,8 @@ r17     ``tkr_part`` closure run, stopped at    n/a      n/a        n/a     >0  
                      global route
 r18     ``tkr_part`` bitonic sorter, routed,    -29.5    -430.3     -9.9    0         0     3,675         r18_part_route
                      sign-off before its ECO
+r19     ``tkr_part`` clock nets on M5 and up,   -11.3    -70.5      +1.9    0         0     3,614         r19_clock_layers
+                     routed, extracted
 ======= ============ ========================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a
@@ -61,4 +63,5 @@ estimates. Those of r15 are the flow's after detailed placement, with hold
 before the clock tree. Those of r16 are sign-off's on the routed top before
 any ECO, on the finished partition views of r12. r17 has no figures of a
 whole run; its variants are compared in its record. Those of r18 are
-sign-off's on the routed partition before its ECO.
+sign-off's on the routed partition before its ECO. Those of r19 are the flow's
+final report on the routed partition before its ECO, extracted.

@@ -82,3 +82,50 @@ on one leaf net of 268 um (``clknet_1_0__leaf_u_gather.gather_clk_c6``),
 which arrived at 708 to 760 ps. With each copy held to 60 um the gate
 became 33 copies instead of 15, and that leaf is gone. ``flow/tkr_top``
 now sets ``CLOCK_GATE_MAX_SPAN = 60`` and ``MIN_CLK_ROUTING_LAYER = M5``.
+
+
+4. Partition route and ECO
+==========================
+
+With the upper clock nets on M5 and M6 the partition routed globally with
+no overflow and detailed routing reached no marker in its 20th pass (4,564
+markers after the first, 17 from the sixth to the 19th), in 1 h 39 min on 8
+threads and 12.7 GB. The reroute stage found nothing to fix. The flow's
+figures follow.
+
+====================== ========= ========= ========= =========
+Figure                 r18 grt   r18 final r19 grt   r19 final
+====================== ========= ========= ========= =========
+Setup WNS (SS)         -8.1      -29.4     +1.0      -11.3
+Setup failing ends     2         39        0         13
+Hold WNS (FF)          -6.1      -10.0     +2.5      +1.9
+Hold buffers (grt)     979                 620
+Cells                  27,515    27,515    26,904    26,904
+SLVT cells             11.9%     11.9%     12.2%     12.2%
+====================== ========= ========= ========= =========
+
+The 13 setup misses all end at ``u_sorter.group_entry``. The ECO estimated
+setup +1.0 ps at global route with 15 edits kept and 5 taken out, and 12
+slew misses went to its repair.
+
+
+5. Top route
+============
+
+The top was built again from synthesis on the routed partition's views
+before its ECO (``make part-views PART_ECO=0`` into
+``/var/cache/tkr-build/part/views_r19``, then ``make top-final
+TOP_VARIANT=r19`` on 7 threads, CPUs 8 to 14). The partition's Liberty view
+gives its clock tree from 242.4 to 310.0 ps at SS (middle 276.2 ps).
+
+====================== ========= ========= ========= =========
+Figure                 r18 tree  r18 grt   r19 tree  r19 grt
+====================== ========= ========= ========= =========
+Setup WNS (SS)         -15.1     -130.3    +0.5      +0.3
+Hold WNS (FF)          +5.7      -2.8      +7.1      +9.6
+Register spread (SS)   152.6     184.2     34.6      71.0
+Mean arrival (SS)      640.8     668.8     608.0     623.7
+====================== ========= ========= ========= =========
+
+Global routing ended without overflow, and its repair added 227 hold
+buffers.

@@ -88,9 +88,9 @@ now sets ``CLOCK_GATE_MAX_SPAN = 60`` and ``MIN_CLK_ROUTING_LAYER = M5``.
 ==========================
 
 With the upper clock nets on M5 and M6 the partition routed globally with
-no overflow and detailed routing reached no marker in its 20th pass (4,564
-markers after the first, 17 from the sixth to the 19th), in 1 h 39 min on 8
-threads and 12.7 GB. The reroute stage found nothing to fix. The flow's
+no overflow and detailed routing reached no marker in its ninth pass
+(16,786 markers after the first, 339 after the fourth, 17 after the seventh
+and eighth), in 1 h 39 min on 8 threads and 12.7 GB. The reroute stage found nothing to fix. The flow's
 figures follow.
 
 ====================== ========= ========= ========= =========

@@ -104,9 +104,42 @@ Cells                  27,515    27,515    26,904    26,904
 SLVT cells             11.9%     11.9%     12.2%     12.2%
 ====================== ========= ========= ========= =========
 
-The 13 setup misses all end at ``u_sorter.group_entry``. The ECO estimated
-setup +1.0 ps at global route with 15 edits kept and 5 taken out, and 12
-slew misses went to its repair.
+The 13 setup misses all end at ``u_sorter.group_entry``. The worst starts
+at ``g_act[0].data_q[55]``, whose output passes two hold buffers (83 ps at
+SS) before the sorter's first gate. Those buffers serve a short path through
+the same gate, which keeps 11.7 ps of hold slack at FF with them, so no load
+can be moved ahead of them, and the ECO found no stronger cell for the
+sorter's gates.
+
+``signoff run`` on the routed partition before its ECO
+(``build/signoff/tkr_part_r19pre``) said OPEN on two groups and passed
+every other, lvs, drc, routing, clocks, ir and the function checks among
+them. Clocks now pass: the port skew of r18 (65.9 ps against 44.4) is gone,
+and clock slew stays met.
+
+================ ====================================================
+Check            r19 before the ECO
+================ ====================================================
+slack            setup -11.3 ps at SS (13 endpoints, sorter path above);
+                 hold met at every corner
+electrical       12 pins over the 250 ps slew limit at SS and 4 at TT and
+                 FF, worst ``_26001_/A`` 330.5 ps, one of 14 XOR inputs on
+                 ``net5990`` behind a BUFx5
+================ ====================================================
+
+The ECO (``make part-eco``, 8 threads) estimated setup +1.0 ps at global
+route with 15 edits kept and 5 taken out, routed to no marker and read
+setup -11.6 ps and hold +1.6 ps extracted. Its sign-off
+(``build/signoff/tkr_part_r19``) took the slew misses at SS to 6, but
+failed routing and drc with 4,486 corner-spacing markers on M2 to M5 (for
+example ``_00073_`` against a clock leaf at 29.331, 48.537 um) and lvs with
+9 wire pieces of the database missing from the GDS, where KLayout joined M2
+paths with short end segments on scan-in and scan-enable nets. The ECO
+rerouted 36 edited nets and 13 nets with split ends, but the markers lie on
+many more nets, and the wires of ``_00073_`` (a scan-in net) came out with a
+via at every bend, unlike the detailed router's wires before. The cause was
+not found in this run, so the partition before its ECO is the one that the top
+was built on and that this record signs.
 
 
 5. Top route

@@ -127,6 +127,12 @@ electrical       12 pins over the 250 ps slew limit at SS and 4 at TT and
                  ``net5990`` behind a BUFx5
 ================ ====================================================
 
+Its clock figures at SS were a mean register arrival of 309.2 ps, a clock
+skew of 44.6 ps, port skew of 26.3 ps (limit 44.4) and a clock slew of
+36.0 ps. Static drop was 0.41% on VDD and 0.40% on VSS, and power 49.7 mW,
+36.8 mW of it in the SRAMs (estimates, since the SRAM models are typical
+only). The figures are in ``runs/signoff.csv``.
+
 The ECO (``make part-eco``, 8 threads) estimated setup +1.0 ps at global
 route with 15 edits kept and 5 taken out, routed to no marker and read
 setup -11.6 ps and hold +1.6 ps extracted. Its sign-off

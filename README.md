@@ -14,14 +14,16 @@ top `tkr_top`.
 `tkr_top` routed (run r16): eight copies of `tkr_part` in two rows, the
 channels between them and the top's own column on the east side.
 
-**The design is not signed off.** The top of r16 passes every check of
-structure, function, equivalence, LVS, DRC and routing, and misses setup
-by 41.5 ps, hold by 21.5 ps, the clock slew and slew limits and its share
-of the static drop. The partition of the present RTL (r18, bitonic sorter)
-is routed, and its sign-off before the ECO passes every check except
-slack, port skew and slew. The top has not yet been routed and signed off
-on that partition. What is open is listed in `signoff/pending`; each run is
-described in `runs/`.
+**The design is not signed off.** The partition of the present RTL (r19)
+is routed with its upper clock nets on M5 and M6, and its sign-off says
+OPEN: it misses setup by 11.3 ps on 13 sorter endpoints and the slew limit
+on 12 pins, and passes every other check, hold, port skew, clock slew, LVS
+and DRC among them. The top of r16 passes every check of structure,
+function, equivalence, LVS, DRC and routing, and misses setup by 41.5 ps,
+hold by 21.5 ps, the clock slew and slew limits and its share of the static
+drop. The top on the r19 partition meets setup and hold at global route and
+has not yet been signed off. What is open is listed in `signoff/pending`;
+each run is described in `runs/`.
 
 ## Targets and results
 
@@ -40,16 +42,16 @@ from.
 | Hold, top (FF) | WNS >= 0 | -21.5 ps, 332 endpoints; shift -7.6 ps at SS | r16 sign-off, 6e778c6 |
 | Top LVS, DRC, routing | no violation | pass | r16 sign-off, 6e778c6 |
 | Top clock slew, slew | 60 ps at TT; 320 ps | 248.9 ps on 154 pins; 53 pins over, worst 391.9 ps | r16 sign-off, 6e778c6 |
-| Setup, partition (SS) | WNS >= 0 | -29.5 ps, 38 endpoints, before the ECO | r18 sign-off, 393bb34 |
-| Hold, partition (FF) | WNS >= 0 | -9.9 ps, 38 endpoints, before the ECO | r18 sign-off, 393bb34 |
-| Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | 24 pins over, worst 425.1 ps; met; 65.9 ps | r18 sign-off, 393bb34 |
+| Setup, partition (SS) | WNS >= 0 | -11.3 ps, 13 endpoints | r19 sign-off, a3b68d8 |
+| Hold, partition (FF) | WNS >= 0 | met | r19 sign-off, a3b68d8 |
+| Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | 12 pins over at SS, worst 330.5 ps; met; met | r19 sign-off, a3b68d8 |
 | Setup and hold, flat | met | func setup -56.9 ps at SS (231 endpoints), hold -33.2 ps at FF (450) | r16 top with r12 partition, extracted, 671e1a9 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
 | Clock skew across the hierarchy | at most 100 ps | 248.5 ps at SS, mean arrivals spread 173.1 ps | r16 top with r12 partition, extracted, 671e1a9 |
-| Static IR drop | 3% summed; top 2% | top 3.07% (VDD), 3.09% (VSS); partition 0.43% | r16 and r18 sign-off; the new top grid reads 1.52% and 1.55% in a psm probe (r18 record) |
-| SLVT share | at most 28% a level | 6.1% top, 11.9% partition | r16 and r18 |
+| Static IR drop | 3% summed; top 2% | top 3.07% (VDD), 3.09% (VSS); partition 0.41% | r16 and r19 sign-off; the new top grid reads 1.52% and 1.55% in a psm probe (r18 record) |
+| SLVT share | at most 28% a level | 6.1% top, 12.2% partition | r16 and r19 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
-| Partition cells | about 22,000 | 17,448 synthesized (r15), 27,515 routed (r18) | r15, r18 |
+| Partition cells | about 22,000 | 17,718 synthesized, 26,904 routed | r19 |
 | Top cells | about 17,000 | 47,148 routed | r16 |
 
 ## Closed and open
@@ -63,9 +65,9 @@ Open: setup and hold at both levels and flat, clock slew and skew across
 the hierarchy (the clock budget of the specification, section 6.1), slew,
 the top's share of the static drop (a new grid is in the flow but not yet
 signed off), the north channel at 74% of its tracks against 60% (R7), and
-a routed top on the partition of the present RTL. At both levels the upper
-nets of the clock tree are lengthened by global routing, which is the
-cause of the spread that the clock budget does not allow (r18).
+a signed-off top on the partition of the present RTL. The upper clock nets
+now route on M5 and above at both levels, which keeps the register spread
+at global route near its value after the tree (r19).
 
 ## Layout of the repository
 

@@ -147,6 +147,15 @@ via at every bend, unlike the detailed router's wires before. The cause was
 not found in this run, so the partition before its ECO is the one that the top
 was built on and that this record signs.
 
+To separate the router from the edits, the clean routed partition was loaded
+with no edit, its global route opened and closed incrementally, and
+``detailed_route`` called as the ECO calls it. It found 1,005 markers in its
+first pass on a database that sign-off had passed, and still 1,005 after its
+third, when it was stopped. A detailed route over a routed level therefore
+works on every net, not only on the changed ones, which fits the rewritten
+wires above. An ECO that routes only its own nets, with every other wire
+held, is still to be written.
+
 
 5. Top route
 ============

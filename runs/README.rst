@@ -44,7 +44,9 @@ r17     ``tkr_part`` closure run, stopped at    n/a      n/a        n/a     >0  
 r18     ``tkr_part`` bitonic sorter, routed,    -29.5    -430.3     -9.9    0         0     3,675         r18_part_route
                      sign-off before its ECO
 r19     ``tkr_part`` clock nets on M5 and up,   -11.3    -70.5      +1.9    0         0     3,614         r19_clock_layers
-                     routed, extracted
+                     routed, sign-off
+r19     ``tkr_top``  clock nets on M5 and up,   +0.3     0          +9.6    0         n/a   6,291         r19_clock_layers
+                     global route
 ======= ============ ========================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a
@@ -64,4 +66,5 @@ before the clock tree. Those of r16 are sign-off's on the routed top before
 any ECO, on the finished partition views of r12. r17 has no figures of a
 whole run; its variants are compared in its record. Those of r18 are
 sign-off's on the routed partition before its ECO. Those of r19 are the flow's
-final report on the routed partition before its ECO, extracted.
+final report on the routed partition before its ECO, extracted (sign-off
+read -11.3 ps and hold met), and the top's flow figures at global route.

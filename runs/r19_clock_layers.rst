@@ -176,4 +176,19 @@ Mean arrival (SS)      640.8     668.8     608.0     623.7
 ====================== ========= ========= ========= =========
 
 Global routing ended without overflow, and its repair added 227 hold
-buffers.
+buffers. Detailed routing went from 21,493 markers after its first pass to
+5,225, 4,245, 305, 69 and 3 after its sixth, in 2 h 36 min on 7 threads and
+24.5 GB at its peak. Its later passes ran on one thread for most of their
+40 minutes, so a few workers around the last markers set the pace. The
+route was still running when this record was written, and no final stage or
+sign-off of the top exists for r19.
+
+
+6. Not run
+==========
+
+No sign-off of the top of r19, no flat timing, skew across the hierarchy or
+port budget check on the r19 pair, and no IR drop of the new top grid in a
+sign-off run. The partition's clock budget table in the specification,
+section 6.1, was not measured again. ``.ci/run`` passed from a fresh clone
+of commit 3fa0a2a with an empty HOME (30 min 29 s on 7 CPUs).

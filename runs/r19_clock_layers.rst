@@ -177,18 +177,32 @@ Mean arrival (SS)      640.8     668.8     608.0     623.7
 
 Global routing ended without overflow, and its repair added 227 hold
 buffers. Detailed routing went from 21,493 markers after its first pass to
-5,225, 4,245, 305, 69 and 3 after its sixth, in 2 h 36 min on 7 threads and
-24.5 GB at its peak. Its later passes ran on one thread for most of their
-40 minutes, so a few workers around the last markers set the pace. The
-route was still running when this record was written, and no final stage or
-sign-off of the top exists for r19.
+5,225, 4,245, 305, 69, 3 and 10, and to none after its eighth, in 2 h 52 min
+on 7 threads and 25.1 GB at its peak. Its later passes ran on one thread
+for most of their 40 minutes, so a few workers around the last markers in
+the east column (near 399.7, 230.5 um) set the pace. The reroute stage
+found nothing to fix. The flow's final report, extracted, follows.
+
+====================== ========= =========
+Figure                 r19 grt   r19 final
+====================== ========= =========
+Setup WNS (SS)         +0.3      -52.7
+Setup TNS (SS)         0         -708.5
+Hold WNS (FF)          +9.6      -2.9
+Register spread (SS)   71.0      85.5
+Mean arrival (SS)      623.7     576.5
+Cells                  46,165    46,165
+====================== ========= =========
+
+The extracted clock reaches the top's registers 47 ps earlier than the
+global-route estimate, while the partitions' views keep their own
+insertion, so the paths between the levels move against their budgets.
 
 
 6. Not run
 ==========
 
-No sign-off of the top of r19, no flat timing, skew across the hierarchy or
-port budget check on the r19 pair, and no IR drop of the new top grid in a
+No ECO of the top of r19, no port budget check on the r19 pair, and no IR drop of the new top grid in a
 sign-off run. The partition's clock budget table in the specification,
 section 6.1, was not measured again. ``.ci/run`` passed from a fresh clone
 of commit 3fa0a2a with an empty HOME (30 min 29 s on 7 CPUs).

@@ -33,15 +33,16 @@ CHECK_TOP_REPORT   ?= $(PROJECT_DIR)/build/signoff/tkr_top
 # ----------------------------------------------------------------------------
 # Flat timing, clock skew and port budgets
 # ----------------------------------------------------------------------------
-# $(call flat_session,CHECK,MODE,CORNER) runs one sta session on the flat design
-flat_session = mkdir -p $(CHECK_OUT)/$(1)/$(2)_$(3) && \
-    FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+# $(call flat_session,CHECK,MODE,CORNER[,SINKS]) runs one sta session on the
+# flat design; SINKS = gates counts clock gate enables in the skew search
+flat_session = mkdir -p $(CHECK_OUT)/$(1)/$(2)_$(3)$(if $(4),_$(4)) && \
+    FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SKEW_SINKS=$(or $(4),registers) \
     FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
     FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(3)) FLAT_PART_SPEF=$(CHECK_PART_SPEF_$(3)) \
     FLAT_SDC=$(CHECK_SDC) FLAT_BUDGETS=$(CHECK_BUDGETS) FLAT_LIB_DIR=$(CHECK_LIB_DIR) \
-    FLAT_OUT=$(CHECK_OUT)/$(1)/$(2)_$(3) \
+    FLAT_OUT=$(CHECK_OUT)/$(1)/$(2)_$(3)$(if $(4),_$(4)) \
     $(CHECK_TASKSET) sta -no_splash -no_init -threads $(CHECK_THREADS) \
-        -exit $(PROJECT_DIR)/scripts/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/$(1)/$(2)_$(3)/sta.log
+        -exit $(PROJECT_DIR)/scripts/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/$(1)/$(2)_$(3)$(if $(4),_$(4))/sta.log
 
 # Every session runs, and the target fails afterwards if any of them failed
 check-flat-timing:
@@ -59,6 +60,8 @@ check-skew:
 	@set -o pipefail; status=0; \
 	$(call flat_session,skew,func,SS) || status=1; \
 	$(call flat_session,skew,func,FF) || status=1; \
+	$(call flat_session,skew,func,SS,gates) || status=1; \
+	$(call flat_session,skew,func,FF,gates) || status=1; \
 	echo "---- clock skew"; cat $(CHECK_OUT)/skew/*/summary.txt 2>/dev/null; \
 	exit $$status
 

@@ -223,24 +223,89 @@ if {$check eq "timing"} {
 # Clock skew
 # ----------------------------------------------------------------------------
 # The skew held to the limit is the largest launch-to-capture difference over
-# the timed paths, setup and hold, because that is the skew that costs slack.
-# The spread of arrivals over every clocked register and SRAM is printed
-# beside it. It also counts pairs of registers that never exchange data.
+# the register pairs that data connects, setup and hold, because that is the
+# skew that costs slack. The specification (section 6.1) counts registers:
+# flip-flops and SRAMs, the sinks of the tree. A clock gate sits above its
+# own registers by design, so in this session the enable and test enable
+# pins of every clock gate are disconnected, which takes the gates out of
+# OpenSTA's fan-out search; the gating checks keep their slack in flat
+# timing and sign-off. FLAT_SKEW_SINKS = gates runs the same search with
+# the gates left in, and its figure is printed, not judged. The spread of
+# arrivals over every clocked register and SRAM is printed beside it. Pairs
+# of registers that never exchange data in the mode are counted too, since
+# OpenSTA's search follows every wire and gate.
+#
+# OpenSTA's hold skew subtracts the common path's pessimism where it should
+# add it back: two flops on one leaf, whose late and early arrivals differ
+# only by the derates of the shared path, read -100.9 ps with a CRPR of
+# 50.2 ps (partition of r19 after the tree, placement estimate). The hold
+# figure held here is therefore OpenSTA's worst pair recomputed with the
+# pessimism added back; the raw figure is printed beside it. A pair with a
+# larger true hold skew and a smaller common path than the one OpenSTA
+# picks would be missed.
 if {$check eq "skew"} {
     set limit 100.0
+    set sinks [expr {[info exists ::env(FLAT_SKEW_SINKS)] ? $::env(FLAT_SKEW_SINKS) : "registers"}]
+    if {$sinks ni {registers gates}} { error "flat_timing: FLAT_SKEW_SINKS is $sinks, not registers or gates" }
 
     # OpenSTA adds the clock uncertainty to its skew, and no slack is judged
     # in this session, so the uncertainty is taken off.
     set_clock_uncertainty 0 [all_clocks]
 
-    report_clock_skew -setup -digits 1 > $out/skew.txt
-    report_clock_skew -hold -digits 1 >> $out/skew.txt
-    set skews [list [worst_clock_skew -setup] [worst_clock_skew -hold]]
-    set skew 0.0
-    foreach value $skews {
-        if {abs($value) > 1e6} { error "flat_timing: no timed path between registers for the skew" }
-        set skew [expr {max($skew, abs($value))}]
+    # Clock gates: every instance of an integrated clock gate cell
+    set gate_pins {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        foreach name {ENA SE} {
+            set pin [get_pins -quiet [get_full_name $cell]/$name]
+            if {[llength $pin]} { lappend gate_pins $pin }
+        }
     }
+    if {![llength $gate_pins]} { error "flat_timing: no clock gate found" }
+    set cut 0
+    if {$sinks eq "registers"} {
+        # A pin held by a constant keeps it, since it stops or passes the
+        # gate's clock.
+        foreach pin $gate_pins {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+                disconnect_pin $net $pin
+                incr cut
+            }
+        }
+    }
+    puts [format "clock gates: %d enable pins, %d disconnected for the skew search" [llength $gate_pins] $cut]
+
+    # {source target crpr total} of one side's worst pair, in ps, from the
+    # report's four lines
+    proc worst_pair {side} {
+        sta::redirect_string_begin
+        report_clock_skew -$side -digits 1
+        set text [sta::redirect_string_end]
+        set found {}
+        foreach {key pattern} [list source {(-?[0-9.]+) source latency} target {(-?[0-9.]+) target latency} \
+                                   crpr {(-?[0-9.]+) CRPR} total "(-?\[0-9.\]+) $side skew"] {
+            if {![regexp -line "^\\s*$pattern" $text -> value]} {
+                error "flat_timing: no $key line in the $side skew report:\n$text"
+            }
+            dict set found $key $value
+        }
+        return [list $text $found]
+    }
+    lassign [worst_pair setup] setup_text setup_pair
+    lassign [worst_pair hold] hold_text hold_pair
+    set stream [open $out/skew.txt w]
+    puts $stream $setup_text
+    puts $stream $hold_text
+    close $stream
+    puts $setup_text
+    puts $hold_text
+    set setup_skew [dict get $setup_pair total]
+    set hold_raw   [dict get $hold_pair total]
+    set hold_skew  [expr {[dict get $hold_pair source] + [dict get $hold_pair target] - [dict get $hold_pair crpr]}]
+    set skews [list $setup_skew $hold_skew]
+    set skew [expr {max(abs($setup_skew), abs($hold_skew))}]
+    puts [format "setup skew %.1f ps; hold skew %.1f ps with the common path's pessimism added back (OpenSTA %.1f ps)" \
+              $setup_skew $hold_skew $hold_raw]
 
     # Arrival of the rising edge, midway between early and late, by level
     if {![llength $registers]} { error "flat_timing: no clocked register" }
@@ -261,20 +326,25 @@ if {$check eq "skew"} {
     close $table
     set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
-    report_clock_skew -setup -digits 1
-    report_clock_skew -hold -digits 1
     dict for {level values} $arrivals {
         set first [tcl::mathfunc::min {*}$values]
         set last [tcl::mathfunc::max {*}$values]
-        puts [format "arrivals in %-8s %6d pins  %8.1f to %8.1f ps  spread %7.1f ps" \
-                  $level [llength $values] $first $last [expr {$last - $first}]]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "arrivals in %-8s %6d pins  %8.1f to %8.1f ps  mean %8.1f ps  spread %7.1f ps" \
+                  $level [llength $values] $first $last $mean [expr {$last - $first}]]
     }
     puts [format "earliest arrival %8.1f ps at %s" {*}$earliest]
     puts [format "latest arrival   %8.1f ps at %s" {*}$latest]
 
-    set verdict [expr {$skew > $limit ? "FAIL" : "PASS"}]
-    set line [format "clock skew   %-5s  %-2s  skew %6.1f ps (limit %.0f)  setup %6.1f  hold %6.1f  spread %6.1f ps  %5d stopped registers  %s" \
-                  $mode $corner $skew $limit {*}$skews $spread [dict size $stopped] $verdict]
+    if {$sinks eq "registers"} {
+        set verdict [expr {$skew > $limit ? "FAIL" : "PASS"}]
+        set label "clock skew  "
+    } else {
+        set verdict "INFO"
+        set label "gate skew   "
+    }
+    set line [format "%s %-5s  %-2s  skew %6.1f ps (limit %.0f)  setup %6.1f  hold %6.1f (OpenSTA %6.1f)  spread %6.1f ps  %5d stopped registers  %s" \
+                  $label $mode $corner $skew $limit {*}$skews $hold_raw $spread [dict size $stopped] $verdict]
 }
 
 # ----------------------------------------------------------------------------
@@ -525,4 +595,4 @@ set stream [open $out/summary.txt w]
 puts $stream $line
 close $stream
 puts $line
-if {$verdict ne "PASS"} { exit 1 }
+if {$verdict ni {PASS INFO}} { exit 1 }

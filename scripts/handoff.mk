@@ -24,7 +24,8 @@ HANDOFF_TASKSET      = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
 HANDOFF_TOP_FILES  = $(addprefix $(HANDOFF_TOP_RESULTS)/,6_final.odb 6_final.gds 6_final.v \
                      6_final_slow.spef 6_final_fast.spef)
 HANDOFF_PART_FILES = $(addprefix $(HANDOFF_PART_VIEWS)/,tkr_part.lef tkr_part_slow.lib tkr_part_typ.lib \
-                     tkr_part_fast.lib tkr_part.v tkr_part_slow.spef tkr_part_fast.spef tkr_part.gds)
+                     tkr_part_fast.lib tkr_part.v tkr_part_slow.spef tkr_part_fast.spef tkr_part.gds \
+                     tkr_part_slow.clock tkr_part_typ.clock tkr_part_fast.clock)
 HANDOFF_REFERENCES = $(PROJECT_DIR)/constraints/tkr_top.sdc $(PROJECT_DIR)/constraints/tkr_part.sdc \
                      $(PROJECT_DIR)/flow/tkr_top/east_pins.csv $(PROJECT_DIR)/doc/interface.rst
 
@@ -58,6 +59,7 @@ handoff:
 
 	@# Partition abstract and parasitics of both levels
 	cp $(addprefix $(HANDOFF_PART_VIEWS)/,tkr_part.lef tkr_part_slow.lib tkr_part_typ.lib tkr_part_fast.lib \
+	    tkr_part_slow.clock tkr_part_typ.clock tkr_part_fast.clock \
 	    tkr_part_slow.spef tkr_part_fast.spef) $(HANDOFF_DIR)/tkr_part/
 	cp $(HANDOFF_TOP_RESULTS)/6_final_slow.spef $(HANDOFF_DIR)/tkr_top/tkr_top_slow.spef
 	cp $(HANDOFF_TOP_RESULTS)/6_final_fast.spef $(HANDOFF_DIR)/tkr_top/tkr_top_fast.spef
@@ -90,7 +92,9 @@ handoff:
 	        "$(HANDOFF_TOP_RUN) $(HANDOFF_PART_RUN)" \
 	    --entry lef tkr_part/tkr_part.lef $(HANDOFF_PART_VIEWS)/tkr_part.lef $(HANDOFF_PART_RUN) \
 	    $(foreach corner,slow typ fast,--entry liberty tkr_part/tkr_part_$(corner).lib \
-	        $(HANDOFF_PART_VIEWS)/tkr_part_$(corner).lib $(HANDOFF_PART_RUN)) \
+	        $(HANDOFF_PART_VIEWS)/tkr_part_$(corner).lib $(HANDOFF_PART_RUN) \
+	        --entry insertion tkr_part/tkr_part_$(corner).clock \
+	        $(HANDOFF_PART_VIEWS)/tkr_part_$(corner).clock $(HANDOFF_PART_RUN)) \
 	    $(foreach corner,slow fast,--entry spef tkr_part/tkr_part_$(corner).spef \
 	        $(HANDOFF_PART_VIEWS)/tkr_part_$(corner).spef $(HANDOFF_PART_RUN) \
 	        --entry spef tkr_top/tkr_top_$(corner).spef $(HANDOFF_TOP_RESULTS)/6_final_$(corner).spef $(HANDOFF_TOP_RUN)) \

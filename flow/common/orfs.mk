@@ -23,12 +23,6 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ROUTE_FIX_END_ITERATION ?= 20
 ROUTE_FIX_CHECK_MARGIN  ?= 2.0
 
-# ECO switches at both levels (eco.tcl): the check of every edit on the
-# extracted result after the reroute, and a stop after the global-route
-# estimate, which leaves 6_eco_estimate.odb and no stage output
-ECO_ROUTED_CHECK        ?= 1
-ECO_STOP_AFTER_ESTIMATE ?= 0
-
 # $(call stage,STAMPS,NAME,AFTER) starts the stage runner.
 stage = $(PYTHON) $(PROJECT_DIR)/flow/common/stage.py \
         --stamps $(1) --name $(2) $(if $(3),--after $(3))

@@ -115,24 +115,25 @@ part-final: part-route
 	$(MAKE) --no-print-directory part-report PART_REPORT_STAGE=6_final PART_REPORT_AFTER=final \
 	    PART_REPORT_SPEF=$(PART_RESULTS)/6_final.spef
 
-# The last few setup and hold misses of the extracted partition are
-# repaired on the routed database (flow/common/eco.tcl), in a flow variant
-# of its own whose final report extracts the result afresh.
+# The last few setup and slew misses of the extracted partition are
+# repaired on the routed database by threshold-voltage swaps
+# (flow/common/vt_eco.tcl), which move no cell and no wire, in a flow
+# variant of its own whose final report extracts the result afresh. The
+# earlier ECO (eco.tcl, removed) resized cells and added hold buffers,
+# and its detailed route rewrote every net, which broke r19's drc and lvs.
 PART_ECO_VARIANT  = $(PART_VARIANT)_eco
 PART_ECO_RESULTS  = $(PART_WORK)/results/asap7/tkr_part/$(PART_ECO_VARIANT)
 PART_ECO_REPORTS  = $(PART_WORK)/reports/asap7/tkr_part/$(PART_ECO_VARIANT)
 PART_ECO_ORFS     = $(call orfs,$(PART_CONFIG),$(PART_WORK),$(PART_ECO_VARIANT)) \
                     PART_VERILOG='$(PART_VERILOG)'
-PART_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_SETUP_FLOOR=50 \
-                    ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEP=10 ECO_SETUP_COST=30 \
-                    ECO_SLEW_MARGIN=10 ECO_MAX_MOVE=2.0 ECO_REROUTE_ALL=0 \
-                    ECO_ROUTED_CHECK=$(ECO_ROUTED_CHECK) ECO_STOP_AFTER_ESTIMATE=$(ECO_STOP_AFTER_ESTIMATE)
+PART_ECO_SETTINGS = VT_ECO_SETUP_TARGET=2 VT_ECO_HOLD_TARGET=3 VT_ECO_HOLD_GUARD=15
 
 part-eco: part-final
 	$(call PART_STAGE,eco,final) \
-	    --input flow/common/eco.tcl flow/common/split_ends.tcl --setting "$(PART_ECO_SETTINGS)" \
+	    --input flow/common/vt_eco.tcl --setting "$(PART_ECO_SETTINGS)" \
 	    --output $(PART_ECO_RESULTS)/6_1_fill.odb -- \
-	    $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl \
+	    $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl \
+	        VT_ECO_SOURCE=$(PART_RESULTS)/6_final.odb VT_ECO_SPEF=$(PART_RESULTS)/6_final.spef \
 	        ECO_RESULTS=$(PART_ECO_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_part.sdc \
 	        $(PART_ECO_SETTINGS) RUN_LOG_NAME_STEM=6_eco
 	@mkdir -p $(PART_WORK)/logs/asap7/tkr_part/$(PART_ECO_VARIANT) $(PART_ECO_REPORTS)

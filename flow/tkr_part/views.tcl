@@ -47,6 +47,36 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
+# Register insertion
+# ----------------------------------------------------------------------------
+# The Liberty view's min and max clock tree paths run to the earliest and
+# latest clock sink, clock gates among them, and their middle (276.2 ps at
+# SS in r19) lay 33 ps before the registers' mean (309.2 ps). The top
+# balances its own registers to the partition's registers, so the view
+# carries their mean, earliest and latest arrival from the clock pin, in ps,
+# as signoff's port budgets measure them (clock gates and SRAMs left out).
+if {$::clock_tree_built} {
+    lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+    if {![dict size $clock_pins]} {
+        error "views.tcl: no propagated arrival at the registers of $source"
+    }
+    set sta_corner [lindex [dict keys $clock_means] 0]
+    set arrivals {}
+    dict for {pin corners} $clock_pins {
+        lappend arrivals [expr {[dict get $corners $sta_corner] * 1e12}]
+    }
+    set insertion [open $views/tkr_part_$corner.clock w]
+    puts $insertion "# tkr_part register clock insertion from the clock pin, corner $corner, from $source.odb"
+    puts $insertion "# Written by flow/tkr_part/views.tcl"
+    puts $insertion [format "mean_ps %.1f" [expr {[dict get $clock_means $sta_corner] * 1e12}]]
+    puts $insertion [format "min_ps %.1f" [tcl::mathfunc::min {*}$arrivals]]
+    puts $insertion [format "max_ps %.1f" [tcl::mathfunc::max {*}$arrivals]]
+    puts $insertion [format "registers %d" [llength $arrivals]]
+    close $insertion
+    puts "views.tcl: $views/tkr_part_$corner.clock, registers from [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 write_timing_model -library_name tkr_part_$corner -cell_name tkr_part \

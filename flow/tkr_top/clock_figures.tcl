@@ -3,30 +3,27 @@
 # Clock arrival at the top's registers and the partitions
 # ============================================================================
 # Arrivals are midway between the early and late rising edge, in ps, as the
-# port budgets count them. A partition's internal tree is taken from the
-# min_clock_tree_path and max_clock_tree_path arcs on the clock pin of its
-# Liberty view, and its registers are clocked at the pin's arrival plus the
-# middle of the two.
+# port budgets count them. A partition's registers are clocked at its clock
+# pin's arrival plus their mean insertion inside the partition, which the
+# partition views give beside each Liberty view (tkr_part_CORNER.clock,
+# written by flow/tkr_part/views.tcl). Up to r19 the middle of the Liberty
+# view's min and max clock tree paths stood in, which runs to the clock
+# gates as well and lay 33 ps before the registers' mean at SS.
 
 source /opt/signoff/sdc.tcl
 
 proc partition_tree {corner} {
-    set path [file join $::env(PART_VIEWS_USED) tkr_part_$corner.lib]
-    set text [read [set channel [open $path]]]
+    set path [file join $::env(PART_VIEWS_USED) tkr_part_$corner.clock]
+    if {![file exists $path]} {
+        error "clock_figures.tcl: $path is missing; the partition views give the register insertion there"
+    }
+    set channel [open $path]
+    set text [read $channel]
     close $channel
-    set start [string first {pin("clk")} $text]
-    if {$start < 0} {
-        error "clock_figures.tcl: $path has no clock pin"
+    if {![regexp -line {^mean_ps ([0-9.]+)$} $text -> mean]} {
+        error "clock_figures.tcl: $path has no line mean_ps"
     }
-    set delays {}
-    foreach kind {min max} {
-        set arc [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-        if {$arc < 0 || ![regexp -start $arc {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-            error "clock_figures.tcl: $path has no ${kind}_clock_tree_path on clk"
-        }
-        lappend delays $delay
-    }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+    return $mean
 }
 
 proc clock_pin_arrival {pin corner} {

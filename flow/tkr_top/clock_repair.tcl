@@ -81,8 +81,8 @@ dict for {group pins} $groups {
 
 # The partition pins at the far ends of the trunk arrive latest, and no
 # buffer can make them earlier, so the top's registers are brought to those
-# pins less the partition's internal tree plus PART_CLOCK_SKEW if that is
-# later than the latest group.
+# pins plus the partition's register insertion less PART_CLOCK_SKEW if that
+# is later than the latest group.
 set figures [clock_figures slow]
 set latest_pin [tcl::mathfunc::max {*}[dict values [dict get $figures partitions]]]
 set group_target [expr {max([tcl::mathfunc::max {*}[dict values $group_at]],
@@ -222,16 +222,15 @@ puts [format "clock_repair.tcl: %d groups delayed by %d buffers, registers %.1f 
 # Partition clock pins
 # ----------------------------------------------------------------------------
 # Each partition clock pin has a tap buffer on the trunk (clock_trunk.tcl).
-# The partition registers are clocked at the pin's arrival plus the middle
-# of the internal tree. Each pin that is early against the top's mean
-# arrival less that middle, plus PART_CLOCK_SKEW, gets delay buffers in
-# front of it, one at a time, just north of the pin.
+# The partition registers are clocked at the pin's arrival plus their mean
+# insertion inside the partition (the views' tkr_part_CORNER.clock). Each
+# pin that is early against the top's mean arrival less that insertion,
+# plus PART_CLOCK_SKEW, gets delay buffers in front of it, one at a time,
+# just north of the pin.
 #
-# PART_CLOCK_SKEW clocks the partitions late on purpose. The valid of each
-# activation slot enables the clock gate of the partition's input station,
-# whose setup is checked at the partition's early gate clock, and the west
-# port's 355 ps leaves that path short. The partition outputs into the top
-# have the slack to give.
+# PART_CLOCK_SKEW is the difference between this estimate and extraction
+# that r19 measured (cts.mk), so that the routed partitions' registers meet
+# the top's.
 
 set delay_cell $::env(PART_CLOCK_DELAY_CELL)
 set skew       $::env(PART_CLOCK_SKEW)

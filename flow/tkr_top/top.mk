@@ -92,6 +92,7 @@ top-cts: top-place
 	$(call TOP_STAGE,cts,place) \
 	    --input $(TOP_FLOW)/cts.mk $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock_repair.tcl \
 	            $(TOP_FLOW)/clock_figures.tcl flow/common/gate_clone.tcl \
+	            $(TOP_VIEWS)/tkr_part_slow.clock $(TOP_VIEWS)/tkr_part_fast.clock \
 	    --output $(TOP_RESULTS)/4_cts.odb -- \
 	    $(TOP_ORFS) do-cts
 	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=4_cts TOP_REPORT_AFTER=cts
@@ -125,10 +126,12 @@ top-final: top-route
 	    $(TOP_ORFS) do-finish do-gds
 	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=6_final TOP_REPORT_AFTER=final
 
-# The last setup and hold misses of the extracted top are repaired on the
-# routed database (flow/common/eco.tcl), in a flow variant of its own whose
-# final report extracts the result afresh. The top's ECO then routes the
-# whole level again from its guides (ECO_REROUTE_ALL).
+# The last setup, hold and slew misses of the extracted top are repaired on
+# the routed database by threshold-voltage swaps (flow/common/vt_eco.tcl),
+# which move no cell and no wire, in a flow variant of its own whose final
+# report extracts the result afresh. The earlier ECO (eco.tcl, removed)
+# routed the whole level again from its guides, about three hours at the
+# top, and r14's made setup worse.
 TOP_ECO_VARIANT  = $(TOP_VARIANT)_eco
 TOP_ECO_RESULTS  = $(TOP_WORK)/results/asap7/tkr_top/$(TOP_ECO_VARIANT)
 # The top can be placed, clocked and routed on the partition's views from
@@ -145,17 +148,15 @@ TOP_ECO_BASE     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_ECO_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
                    $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO_VARIANT)) \
                    NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
-TOP_ECO_SETTINGS = ECO_SETUP_TARGET=2 ECO_HOLD_TARGET=5 ECO_SETUP_FLOOR=50 \
-                   ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_HOLD_STEP=10 ECO_SETUP_COST=30 \
-                   ECO_SLEW_MARGIN=10 ECO_MAX_MOVE=2.0 ECO_REROUTE_ALL=1 \
-                   ECO_ROUTED_CHECK=$(ECO_ROUTED_CHECK) ECO_STOP_AFTER_ESTIMATE=$(ECO_STOP_AFTER_ESTIMATE)
+TOP_ECO_SETTINGS = VT_ECO_SETUP_TARGET=2 VT_ECO_HOLD_TARGET=3 VT_ECO_HOLD_GUARD=15
 
 top-eco: top-final
 	$(call TOP_STAGE,eco,final) \
-	    --input flow/common/eco.tcl flow/common/split_ends.tcl $(TOP_ECO_VIEW_FILES) \
+	    --input flow/common/vt_eco.tcl $(TOP_ECO_VIEW_FILES) \
 	    --setting "$(TOP_ECO_SETTINGS)" \
 	    --output $(TOP_ECO_RESULTS)/6_1_fill.odb -- \
-	    $(TOP_ECO_BASE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    $(TOP_ECO_BASE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	        VT_ECO_SOURCE=$(TOP_RESULTS)/6_final.odb VT_ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	        ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_top.sdc $(TOP_ECO_SETTINGS)
 	@mkdir -p $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/reports/asap7/tkr_top/$(TOP_ECO_VARIANT)
 	$(call TOP_STAGE,eco_final,eco) \

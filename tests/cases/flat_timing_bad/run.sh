@@ -59,6 +59,18 @@ unclocked   timing func SS unclocked_top.v  part.v unclocked_top.spef  part.spef
 no_spef     timing func SS reference_top.v  part.v reference_top.spef missing.spef cannot read tests/cases/flat_timing_bad/missing.spef
 CASES
 
+# The skew search with clock gate enables counted is printed, not judged, so
+# it passes where the held figure fails; an unknown kind of sink is refused.
+if output=$(FLAT_SKEW_SINKS=gates session skew func FF hold_miss_top.v part.v hold_miss_top.spef part.spef \
+                skew_gates) && grep -qF "INFO" <<< "$output"; then
+    echo "flat_timing_bad: gate skew is printed: $(tail -n 1 <<< "$output")"
+else
+    echo "flat_timing_bad: the gate skew session did not end with INFO"
+    failed=1
+fi
+output=$(FLAT_SKEW_SINKS=bogus session skew func FF reference_top.v part.v reference_top.spef part.spef skew_sinks)
+refused skew_sinks "FLAT_SKEW_SINKS is bogus, not registers or gates" $? "$output"
+
 # Budget tables on the reference design
 while read -r name corner budgets expected; do
     output=$(session budgets func $corner reference_top.v part.v reference_top.spef part.spef $name $budgets)

@@ -573,7 +573,12 @@ tree.
 
 Skew across the hierarchy is the spread of the mean arrivals of all
 registers of both levels, plus the difference between the late and early
-arrival at the worst pair, less their common path. With the 5% derate of
+arrival at the worst pair, less their common path. Registers are the sinks
+of the tree, flip-flops and SRAMs. A clock gate sits above its own
+registers by design and is no register here; its enable is judged by the
+gating checks of flat timing and sign-off. The own check (``make
+check-skew``) reads the worst launch-to-capture pair of OpenSTA's search
+with the gates' enables cut, and prints the figure with them beside it. With the 5% derate of
 the signoff corners the second term is about 6.5% of the insertion that
 the two registers do not share, so the budget limits insertion as well as
 spread. The clock is built to the budget in the following table, at SS in
@@ -601,8 +606,15 @@ the mean arrivals spread over 173.1 ps (own check, SS). Each level
 keeps its register groups aligned by delay buffers in front of the clock
 gate or leaf buffer of an early group. The clock nets above the leaves are
 routed on M5 and above, and the leaf nets on any signal layer. The top balances its registers
-to the partition's registers, whose mean insertion the partition's
-Liberty view gives as the middle of its clock tree arcs.
+to the partition's registers, whose mean insertion at each corner the
+partition views give beside each Liberty view (``tkr_part_CORNER.clock``,
+mean, earliest and latest register). Up to r19 the middle of the Liberty
+view's clock tree arcs stood in; those arcs run to the clock gates as
+well, and their middle (276.2 ps at SS) lay 33 ps before the registers'
+mean (309.2 ps). The top plans the partitions' registers 31 ps later than
+its own on the estimate at the tree (``PART_CLOCK_SKEW``), because in r19
+extraction brought the partitions' registers that much further forward
+than the top's: 63 ps against 31.5 ps.
 
 At both levels the upper nets of the tree are long, because the tree builder
 stops dividing a region once it holds 15 leaves or fewer. Routed on M4 and

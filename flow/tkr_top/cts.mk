@@ -17,9 +17,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the final netlist failed sign-off's rtl, equiv and gatesim checks.
 export SKIP_GATE_CLONING      = 1
 
-# Hold is closed with margin at FF, since flat timing reads hold a few ps
-# worse than the top against the partition views.
-export HOLD_SLACK_MARGIN      = 10
+# Hold and setup are closed with margin on the estimates, since extraction
+# moved both: in r19 hold went from +9.6 ps at global route to -2.9 ps
+# extracted (margin 10), and setup from +0.3 ps to -52.7 ps (no margin).
+# Flat timing also reads hold a few ps worse than the top against the
+# partition views.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 20
 
 # Clock trunk along the channels: repeater and tap cells, repeater spacing
 # in um (clock_trunk.tcl)

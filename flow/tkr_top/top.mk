@@ -10,7 +10,9 @@ TOP_RESULTS  = $(TOP_WORK)/results/asap7/tkr_top/$(TOP_VARIANT)
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/tkr_top/$(TOP_VARIANT)
 TOP_STAMPS   = $(TOP_WORK)/stamps/$(TOP_VARIANT)
 TOP_FLOW     = flow/tkr_top
-TOP_CORES   ?= 4
+# Threads of every top stage. The router's result depends on it, so the
+# recorded runs give theirs; r20 ran on 12, CPUs 0 to 11.
+TOP_CORES   ?= 12
 TOP_CPUS    ?=
 ASAP7_LIBS   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -148,7 +150,7 @@ TOP_ECO_BASE     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_ECO_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
                    $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO_VARIANT)) \
                    NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
-TOP_ECO_SETTINGS = VT_ECO_SETUP_TARGET=2 VT_ECO_HOLD_TARGET=3 VT_ECO_HOLD_GUARD=15
+TOP_ECO_SETTINGS = VT_ECO_SETUP_TARGET=5 VT_ECO_HOLD_TARGET=3 VT_ECO_HOLD_GUARD=15
 
 top-eco: top-final
 	$(call TOP_STAGE,eco,final) \

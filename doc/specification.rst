@@ -608,13 +608,13 @@ gate or leaf buffer of an early group. The clock nets above the leaves are
 routed on M5 and above, and the leaf nets on any signal layer. The top balances its registers
 to the partition's registers, whose mean insertion at each corner the
 partition views give beside each Liberty view (``tkr_part_CORNER.clock``,
-mean, earliest and latest register). Up to r19 the middle of the Liberty
-view's clock tree arcs stood in; those arcs run to the clock gates as
-well, and their middle (276.2 ps at SS) lay 33 ps before the registers'
-mean (309.2 ps). The top plans the partitions' registers 31 ps later than
-its own on the estimate at the tree (``PART_CLOCK_SKEW``), because in r19
-extraction brought the partitions' registers that much further forward
-than the top's: 63 ps against 31.5 ps.
+mean, earliest and latest register, with no driving cell on the clock
+port). Up to r19 the middle of the Liberty view's clock tree arcs stood in;
+those arcs run to the clock gates as well, and their middle only happened
+to lie near the registers' mean (276.2 against 276.9 ps at SS). Up to r19
+the top also planned the partitions 60 ps late on purpose
+(``PART_CLOCK_SKEW``), and the flat check found them 46 to 78 ps after the
+top's registers; from r20 the plan is 0.
 
 At both levels the upper nets of the tree are long, because the tree builder
 stops dividing a region once it holds 15 leaves or fewer. Routed on M4 and

@@ -50,11 +50,13 @@ report_worst_slack -min
 # Register insertion
 # ----------------------------------------------------------------------------
 # The Liberty view's min and max clock tree paths run to the earliest and
-# latest clock sink, clock gates among them, and their middle (276.2 ps at
-# SS in r19) lay 33 ps before the registers' mean (309.2 ps). The top
-# balances its own registers to the partition's registers, so the view
-# carries their mean, earliest and latest arrival from the clock pin, in ps,
-# as signoff's port budgets measure them (clock gates and SRAMs left out).
+# latest clock sink, clock gates among them, so their middle is no measure
+# of the registers. The top balances its own registers to the partition's
+# registers, so the view carries their mean, earliest and latest arrival
+# from the clock pin, in ps, as signoff's port budgets measure them (clock
+# gates and SRAMs left out), with no driving cell on the clock port as for
+# the Liberty view. The partition's own sign-off drives the port with a
+# BUFx4 and reads about 32 ps more (309.2 against 276.9 ps at SS, r19).
 if {$::clock_tree_built} {
     lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
     if {![dict size $clock_pins]} {

@@ -7,8 +7,9 @@
 # pin's arrival plus their mean insertion inside the partition, which the
 # partition views give beside each Liberty view (tkr_part_CORNER.clock,
 # written by flow/tkr_part/views.tcl). Up to r19 the middle of the Liberty
-# view's min and max clock tree paths stood in, which runs to the clock
-# gates as well and lay 33 ps before the registers' mean at SS.
+# view's min and max clock tree paths stood in. Those run to the clock
+# gates as well, and their middle only happened to lie near the registers'
+# mean (276.2 against 276.9 ps at SS in r19).
 
 source /opt/signoff/sdc.tcl
 

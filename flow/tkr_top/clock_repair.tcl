@@ -228,9 +228,7 @@ puts [format "clock_repair.tcl: %d groups delayed by %d buffers, registers %.1f 
 # plus PART_CLOCK_SKEW, gets delay buffers in front of it, one at a time,
 # just north of the pin.
 #
-# PART_CLOCK_SKEW is the difference between this estimate and extraction
-# that r19 measured (cts.mk), so that the routed partitions' registers meet
-# the top's.
+# PART_CLOCK_SKEW plans the partitions late on purpose (cts.mk); it is 0.
 
 set delay_cell $::env(PART_CLOCK_DELAY_CELL)
 set skew       $::env(PART_CLOCK_SKEW)

@@ -35,20 +35,17 @@ export CLOCK_CLUSTER_DIAMETER      = 40
 # Delay buffers that align the top's register groups with each other, and
 # a partition clock pin with the top's registers (clock_repair.tcl).
 # PART_CLOCK_SKEW (ps) plans the partitions' registers that much later than
-# the top's, on the estimate at the tree. Extracted, the trunk to the
-# partition clock pins came out faster against that estimate than the top's
-# own tree did: in r19 the top's registers arrived 31.5 ps earlier than at
-# the tree (608.0 to 576.5 ps at SS) and the partitions' registers about
-# 63 ps earlier, so the 31 ps planned here lands both levels together once
-# routed. Up to r19 it was 60 ps of lateness on purpose, to give the path
-# from the west port to the partitions' slot gates more time than the
-# partition's 460 ps input budget leaves; flat timing and the port budget
-# check now judge that path as it is.
+# the top's. Up to r19 it was 60 ps of lateness on purpose, to give the
+# path from the west port to the partitions' slot gates more time than the
+# partition's 460 ps input budget leaves, and the flat check of r19 found
+# the partitions' registers 46 to 78 ps after the top's mean, so extraction
+# kept the plan. It is now 0: flat timing and the port budget check judge
+# that path as it is.
 export GROUP_CLOCK_DELAY_CELL      = BUFx2_ASAP7_75t_L
 export GROUP_CLOCK_DELAY_STEP      = 22
 export SPINE_CLOCK_DELAY_STEP      = 26
 export PART_CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_L
-export PART_CLOCK_SKEW             = 31
+export PART_CLOCK_SKEW             = 0
 
 # Most registers behind one clock gate copy (clock_trunk.tcl, gate_clone.tcl)
 export CLOCK_GATE_MAX_SINKS        = 24

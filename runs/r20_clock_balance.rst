@@ -2,11 +2,13 @@
 r20: clock balance across the levels, threshold ECO
 =====================================================
 
-The partition was rebuilt from the committed flow of r19 (commit dafbe1c
-and later change only its views and ECO), and its routed result is the same
-as r19's: 16,786 markers after the first detailed route pass, as in r19, on
-8 threads. The top was then built again on the partition's views after the
-new ECO. Figures are at SS for setup and FF for hold, in ps.
+The partition was built again from the flow of r19 on 8 threads (CPUs 0 to
+7) and came out the same: 16,786 markers after the first detailed route
+pass and none after the ninth (1 h 37 min, 12.8 GB), setup -11.3 ps on 13
+endpoints and hold +1.9 ps in the flow's final report. Its new threshold
+ECO and views followed (``make part-views``, commit dafbe1c), then the top
+from synthesis on those views (``make top-eco TOP_CPUS=0-11``, 12 threads,
+commit 4997175). Figures are at SS for setup and FF for hold, in ps.
 
 
 1. Probes on the partition after its tree
@@ -53,3 +55,72 @@ parasitics were loaded again), and the incremental update left the worst
 slack at -579 ps while every path read +32 ps (delays are computed afresh
 after each batch). A search for hold paths after swaps crashed (edge index
 out of range), so the script repairs no hold.
+
+
+2. Partition ECO and sign-off
+=============================
+
+The threshold ECO (``make part-eco``, setup target +5 ps, hold guard 15
+ps) swapped 54 cells, none taken back::
+
+    vt_eco.tcl: slew round 0, 6 of 6 drivers swapped
+    vt_eco.tcl: slew round 1, 1 of 1 drivers swapped
+    vt_eco.tcl: setup round 0, 29 failing ends, 47 of 47 cells swapped, worst setup 4.1 ps
+    vt_eco.tcl: setup round 1, 2 failing ends, 1 of 1 cells swapped, worst setup 7.7 ps
+    vt_eco.tcl: 54 cells swapped, 0 taken back; setup -11.3 to 7.7 ps, hold 1.9 to 1.9 ps, slew misses 12 to 5
+
+Extracted afresh in the ECO's own final report, setup is +7.7 ps with no
+failing endpoint, hold +1.9 ps, SLVT 12.3% of 26,904 cells. The views give
+the registers' insertion from the clock pin, with no driving cell on the
+port, as 276.9 ps at SS (258.9 to 303.5), 206.0 ps at TT and 165.9 ps at
+FF, over 4,066 registers.
+
+``signoff run signoff/tkr_part.toml`` on the ECO's result (3 cores, 27 min)
+passed lvs, drc, routing, equiv, rtl, gatesim, mutants, clocks, ir and
+every other check but two: slack failed only because its pending row had
+nothing left under it (setup +7.7 ps, hold +1.9 ps), and electrical stayed
+open with 5 pins over the 250 ps slew limit at SS and 4 at TT and FF, the
+worst ``_26001_/A`` at 321.7 ps, one of 14 XOR inputs on ``net5990``. Its
+driver ``place5991`` is a BUFx5 already of the fastest flavour; a stronger
+buffer is wider and needs a route, which this ECO does not make.
+
+Run again with the slack row removed from ``signoff/pending``
+(``build/signoff/tkr_part``, ``--record``), it says SIGNOFF OPEN with 26
+checks passed and electrical open. Its figures: setup +7.7 ps (func, SS),
+hold +1.9 ps (FF), shift setup +3,339.5 ps and hold +1.9 ps, clock latency
+309.2 ps, clock skew 44.6 ps, port skew 26.3 ps (limit 44.4), clock slew
+36.0 ps at TT, static drop 0.41% (2.6 mV), power 49.7 mW.
+
+
+3. Top to global route
+======================
+
+Synthesis to global route took 40 min on 12 threads. The partition clock
+pins were balanced to the top's registers with no planned lateness::
+
+    clock_repair.tcl: slow         u_part_0/clk  393.3 ps, registers inside  670.2 ps, top mean  667.1 ps
+    clock_repair.tcl: slow         u_part_3/clk  389.4 ps, registers inside  666.3 ps, top mean  667.1 ps
+    clock_repair.tcl: slow         u_part_2/clk  403.5 ps, registers inside  680.4 ps, top mean  667.1 ps
+
+====================== ========= ========= ========= =========
+Figure                 r19 tree  r19 grt   r20 tree  r20 grt
+====================== ========= ========= ========= =========
+Setup WNS (SS)         +0.5      +0.3      -26.3     -48.7
+Setup TNS (SS)                             -149.9    -293.0
+Hold WNS (FF)          +7.1      +9.6      +13.7     +11.1
+Register spread (SS)   34.6      71.0      40.0      64.6
+Mean arrival (SS)      608.0     623.7     668.4     678.2
+Partition pins (SS)                        389.7-405.1 387.6-407.4
+Hold buffers                     227       2,939     258
+====================== ========= ========= ========= =========
+
+Global routing had no overflow (25% of the resources used). The setup
+misses are the path that the 60 ps of r19 covered: ``act_valid`` and
+``act_first`` through the west cluster's beat-valid logic (an OR4, an
+OA211 and a NOR2, all SLVT, and two SLVT buffers) into ``act_in_valid`` of
+``u_part_0`` and ``u_part_4``. The port's 355 ps and 210 ps of top logic and
+wire reach the pin 565 ps after the top's mean clock, against the
+partition's 460 ps input budget. Inside the partition that pin enables the
+slot gates, which are clocked about 37 ps before the registers, and the
+partition's view asks for the pin 3.9 ps before the clock at the pin. With
+the partitions on time, the path misses by 48.7 ps at global route.

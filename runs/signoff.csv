@@ -9,8 +9,8 @@ tkr_part,excepted_endpoints,0
 tkr_part,exceptions,1
 tkr_part,hold_slack_ns,0.001932
 tkr_part,period_ns,0.888889
-tkr_part,power_mw,49.7304
-tkr_part,setup_slack_ns,-0.011309
+tkr_part,power_mw,49.7362
+tkr_part,setup_slack_ns,0.007667
 tkr_part,synth_cells,17718
 tkr_part,timed_endpoints,25206
 tkr_part,wire_length_um,314526

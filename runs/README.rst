@@ -47,6 +47,10 @@ r19     ``tkr_part`` clock nets on M5 and up,   -11.3    -70.5      +1.9    0   
                      routed, sign-off
 r19     ``tkr_top``  clock nets on M5 and up,   +0.3     0          +9.6    0         n/a   6,291         r19_clock_layers
                      global route
+r20     ``tkr_part`` threshold ECO, views,      +7.7     0          +1.9    0         0     3,614         r20_clock_balance
+                     sign-off
+r20     ``tkr_top``  balanced to the partition, -48.7    -293.0     +11.1   0         n/a   6,191         r20_clock_balance
+                     global route
 ======= ============ ========================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a

@@ -14,16 +14,19 @@ top `tkr_top`.
 `tkr_top` routed (run r16): eight copies of `tkr_part` in two rows, the
 channels between them and the top's own column on the east side.
 
-**The design is not signed off.** The partition of the present RTL (r19)
-is routed with its upper clock nets on M5 and M6, and its sign-off says
-OPEN: it misses setup by 11.3 ps on 13 sorter endpoints and the slew limit
-on 12 pins, and passes every other check, hold, port skew, clock slew, LVS
-and DRC among them. The top of r16 passes every check of structure,
-function, equivalence, LVS, DRC and routing, and misses setup by 41.5 ps,
-hold by 21.5 ps, the clock slew and slew limits and its share of the static
-drop. The top on the r19 partition meets setup and hold at global route and
-has not yet been signed off. What is open is listed in `signoff/pending`;
-each run is described in `runs/`.
+**The design is not signed off.** The partition of the present RTL (r20)
+says OPEN at sign-off on one item: 5 pins over the 250 ps slew limit at SS.
+Its threshold-voltage ECO, which moves no cell and no wire, took setup from
+-11.3 to +7.7 ps with hold at +1.9 ps, and it passes every other check,
+LVS, DRC, routing, clocks and IR among them. The top of r16 passes every
+check of structure, function, equivalence, LVS, DRC and routing, and misses
+setup by 41.5 ps, hold by 21.5 ps, the clock slew and slew limits and its
+share of the static drop. The top on the r20 partition has its registers
+balanced to the partition's registers with no planned lateness, and misses
+setup by 48.7 ps at global route on the west port path into the partitions'
+slot gates, which the 60 ps of planned lateness of r19 had covered; it had
+not finished routing when this was written. What is open is listed in
+`signoff/pending`; each run is described in `runs/`.
 
 ## Targets and results
 
@@ -42,16 +45,16 @@ from.
 | Hold, top (FF) | WNS >= 0 | -21.5 ps, 332 endpoints; shift -7.6 ps at SS | r16 sign-off, 6e778c6 |
 | Top LVS, DRC, routing | no violation | pass | r16 sign-off, 6e778c6 |
 | Top clock slew, slew | 60 ps at TT; 320 ps | 248.9 ps on 154 pins; 53 pins over, worst 391.9 ps | r16 sign-off, 6e778c6 |
-| Setup, partition (SS) | WNS >= 0 | -11.3 ps, 13 endpoints | r19 sign-off, a3b68d8 |
-| Hold, partition (FF) | WNS >= 0 | met | r19 sign-off, a3b68d8 |
-| Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | 12 pins over at SS, worst 330.5 ps; met; met | r19 sign-off, a3b68d8 |
+| Setup, partition (SS) | WNS >= 0 | +7.7 ps after the threshold ECO | r20 sign-off, 979a709 |
+| Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r20 sign-off, 979a709 |
+| Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | 5 pins over at SS, worst 321.7 ps; 36.0 ps; 26.3 ps | r20 sign-off, 979a709 |
 | Setup and hold, flat | met | func setup -56.9 ps at SS (231 endpoints), hold -33.2 ps at FF (450) | r16 top with r12 partition, extracted, 671e1a9 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
 | Clock skew across the hierarchy | at most 100 ps | 248.5 ps at SS, mean arrivals spread 173.1 ps | r16 top with r12 partition, extracted, 671e1a9 |
-| Static IR drop | 3% summed; top 2% | top 3.07% (VDD), 3.09% (VSS); partition 0.41% | r16 and r19 sign-off; the new top grid reads 1.52% and 1.55% in a psm probe (r18 record) |
-| SLVT share | at most 28% a level | 6.1% top, 12.2% partition | r16 and r19 |
+| Static IR drop | 3% summed; top 2% | top 3.07% (VDD), 3.09% (VSS); partition 0.41% | r16 and r20 sign-off; the new top grid reads 1.52% and 1.55% in a psm probe (r18 record) |
+| SLVT share | at most 28% a level | 6.1% top (r16), 12.3% partition (r20) | r16 and r20 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
-| Partition cells | about 22,000 | 17,718 synthesized, 26,904 routed | r19 |
+| Partition cells | about 22,000 | 17,718 synthesized, 26,904 routed | r20 |
 | Top cells | about 17,000 | 47,148 routed | r16 |
 
 ## Closed and open
@@ -61,13 +64,20 @@ Closed in the design and shown by a run: the netlist integrity of the top
 on the 192 nm grid with every partition pin routed (design review R4), and
 the bitonic partial sorter of the requirements (design review D1, r15).
 
-Open: setup and hold at both levels and flat, clock slew and skew across
-the hierarchy (the clock budget of the specification, section 6.1), slew,
-the top's share of the static drop (a new grid is in the flow but not yet
-signed off), the north channel at 74% of its tracks against 60% (R7), and
-a signed-off top on the partition of the present RTL. The upper clock nets
-now route on M5 and above at both levels, which keeps the register spread
-at global route near its value after the tree (r19).
+Open: the top's setup on the west port path (the port's 355 ps and the
+top's beat-valid logic against the partition's 460 ps input budget, which
+needs a register stage or a new budget split), hold and slew at the top,
+five slew pins in the partition, clock slew and skew across the hierarchy
+(the clock budget of the specification, section 6.1), the top's share of
+the static drop (a new grid is in the flow but not yet signed off), the
+north channel at 74% of its tracks against 60% (R7), and a signed-off top
+on the partition of the present RTL.
+
+Both levels repair their last setup and slew misses by threshold-voltage
+swaps on the routed database (`flow/common/vt_eco.tcl`): ASAP7's R, L and
+SL cells share outline, pins and metal, so no wire is rerouted. The
+partition views give the registers' mean clock insertion at each corner
+(`tkr_part_CORNER.clock`), and the top balances its registers to it.
 
 ## Layout of the repository
 
@@ -101,8 +111,8 @@ so a fresh checkout rebuilds only what changed.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the partition flow through global placement with its checks; `signoff run --early` at both levels; the top through placement on a stand-in view with the floorplan check and its bad inputs; the four-state simulation; every own check on its bad inputs |
-| `make part-views` | `tkr_part` to GDS with its ECO and its views in `build/part/views`; with `PART_ECO=0` the views of the routed database before the ECO |
-| `make top-eco` | `tkr_top` to GDS on the partition views, with its ECO on the routed database |
+| `make part-views` | `tkr_part` to GDS with its threshold-voltage ECO and its views in `build/part/views` (Liberty, LEF, netlist, SPEF, GDS and the register insertion of each corner); with `PART_ECO=0` the views of the routed database before the ECO |
+| `make top-eco` | `tkr_top` to GDS on the partition views, with its threshold-voltage ECO on the routed database (12 threads, `TOP_CORES`) |
 | `make top-final-views` | the routed `tkr_top` before its ECO, with the GDS of the partition views in `TOP_ECO_VIEWS` merged in (`build/top/results/asap7/tkr_top/base_views`) |
 | `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |
 | `make handoff` | the hand-off views and their manifest in `build/handoff`, from the final results or those named in `HANDOFF_TOP_RESULTS` and `HANDOFF_PART_VIEWS`; `make handoff-bad` runs its checks on bad inputs |

@@ -124,3 +124,20 @@ partition's 460 ps input budget. Inside the partition that pin enables the
 slot gates, which are clocked about 37 ps before the registers, and the
 partition's view asks for the pin 3.9 ps before the clock at the pin. With
 the partitions on time, the path misses by 48.7 ps at global route.
+
+
+4. Top detailed route, and what was not run
+===========================================
+
+Detailed routing of the top (12 threads, started 1 h 3 min after the top's
+synthesis began) went from 21,446 markers after its first pass to 5,092,
+4,327, 234 and 64 after its fifth, 2 h 23 min in and at most 22.2 GB; r19
+took 21,493, 5,225, 4,245, 305, 69, 3, 10 and none. The sixth pass was
+running when this record was written, so there is no routed, extracted or
+signed-off top of r20, and no flat timing, skew or port budget check on the
+r20 pair. The top's threshold ECO (``make top-eco``) has not run on the top
+either; the west port path could gain nothing from it, since its cells are
+SLVT already.
+
+The clock budget table of the specification (section 6.1) was not measured
+again.

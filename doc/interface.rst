@@ -228,26 +228,26 @@ following table gives.
 =========================================== =================================
 Output                                      Edge
 =========================================== =================================
-FP4 beat b                                  after edge 41 + b
-Side tile (one cycle)                       after edge 41
+FP4 beat b                                  after edge 42 + b
+Side tile (one cycle)                       after edge 42
 Row group g                                 after edge t_g + 7
 =========================================== =================================
 
-The FP4 latency is 41 cycles for every token, k and length. FP4 beats of
+The FP4 latency is 42 cycles for every token, k and length. FP4 beats of
 consecutive tokens follow each other without a gap when the tokens do, so
 beat 0 of token N+1 comes B cycles after beat 0 of token N.
 
-Row groups follow the gather's issue rule. Issue starts at edge 27. At each
+Row groups follow the gather's issue rule. Issue starts at edge 28. At each
 issue edge the next slots in selection order are issued, as long as fewer
 than four have been issued at that edge and the slot's bank differs from the
 banks already issued at that edge. The bank of channel c is {c[5:3], c[0]},
 one of 16. t_g is the issue edge of the last slot of group g. The last group
-leaves after edge 49 at the latest (k = 16, every row in one bank), and after
-edge 37 when the 16 rows are in distinct banks. The limit is 52.
+leaves after edge 50 at the latest (k = 16, every row in one bank), and after
+edge 38 when the 16 rows are in distinct banks. The limit is 52.
 
 The testbench reports ``FIGURE fp4_latency_cycles`` as the edge of a token's
-first FP4 beat after its edge 0 (41), and ``FIGURE row_latency_cycles`` as the
-edge of the group with ``row_last`` (at most 49).
+first FP4 beat after its edge 0 (42), and ``FIGURE row_latency_cycles`` as the
+edge of the group with ``row_last`` (at most 50).
 
 
 5 Register port

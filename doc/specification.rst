@@ -97,9 +97,13 @@ mode.
 -------
 
 The west cluster holds the ``act_ready`` register, the beat counter, the
-framing state and its side of the stop handshake. Column 0 of both rows takes
-``act_data`` straight from the west port through a zero-beat gate whose select
-comes from a register.
+framing state and its side of the stop handshake. Each accepted or padded
+beat passes a zero-beat gate into the west station, 1,024 data flops behind
+two clock gates (one for each row's half) and a valid flop, which drives
+column 0 of both rows. Without the station, the west port's 355 ps input
+budget and about 210 ps of framing logic and wire reached column 0's
+``act_in_valid`` 565 ps after the clock, against the partition's input budget
+of 460 ps (run r20, global route).
 
 The merge stores each of the eight lists once (8 x 16 entries of 28 bits:
 value, local index and partition) and merges them with a tree of 4, 2 and 1
@@ -230,8 +234,10 @@ north row ``u_part_4`` to ``u_part_7``. Column c of a row gets ``act_in``
 slot s from the slice of partition (4 x row + c + s) for s < 4 - c, and the
 unused slots are tied to zero. ``fp4``, ``cand`` and ``bank`` flow east, so
 slot s of column 3's outputs holds partition (4 x row + 3 - s). A beat
-accepted at the west port at edge e is registered in column 0 at edge e and
-in column c at edge e + c.
+accepted at the west port at edge e is registered in the top's west station
+(``u_west``) at edge e, in column 0 at edge e + 1 and in column c at edge
+e + 1 + c. The station ends the west port's input budget at a top register,
+so column 0 gets its beat from a register as the other columns do.
 
 The top issues a gather read at edge t and delays column c's request by c
 cycles, so column c's ``rd`` station registers it at t + c + 1 and the rows
@@ -253,55 +259,56 @@ by the ports or by the partition timing of section 2.2.
 ============================================================ ================== =======
 Step                                                         Edge               Limit
 ============================================================ ================== =======
-Last beat registered in column c                             c
-Groups of four lanes sorted (internal)                       c + 1
-Survivors registered (internal)                              c + 2
-Candidate list final, copied to the shadow list (internal)   c + 3
-List entry j leaves column c                                 c + 4 + j
-List entry j registered in the top, every partition          8 + j
-Merge emits selection slot j (internal)                      11 + j
-Selection complete, counts on ``sel_*``, side tile ready     27
-Counts registered in every partition                         28
-Column c reads beat b from the ring                          28 + c + b
-Scale of the first block, column c (internal)                34 + c
-Column c drives FP4 beat b on ``fp4_out`` slot 0             37 + c + b
-FP4 beat b at the east ports, side tile with beat 0          41 + b             44
-Gather issue cycles                                          27 to at most 42
-Row group at the east ports                                  issue + 7, <= 49   52
+Last beat registered in the west station                     0
+Last beat registered in column c                             c + 1
+Groups of four lanes sorted (internal)                       c + 2
+Survivors registered (internal)                              c + 3
+Candidate list final, copied to the shadow list (internal)   c + 4
+List entry j leaves column c                                 c + 5 + j
+List entry j registered in the top, every partition          9 + j
+Merge emits selection slot j (internal)                      12 + j
+Selection complete, counts on ``sel_*``, side tile ready     28
+Counts registered in every partition                         29
+Column c reads beat b from the ring                          29 + c + b
+Scale of the first block, column c (internal)                35 + c
+Column c drives FP4 beat b on ``fp4_out`` slot 0             38 + c + b
+FP4 beat b at the east ports, side tile with beat 0          42 + b             44
+Gather issue cycles                                          28 to at most 43
+Row group at the east ports                                  issue + 7, <= 50   52
 ============================================================ ================== =======
 
 3.2 Lists and merge
 -------------------
 
-Column c's entry j leaves at c + 4 + j and passes the 3 - c stations of the
+Column c's entry j leaves at c + 5 + j and passes the 3 - c stations of the
 columns to its east, so every column's entry j is registered in the top at
-8 + j. Each merger adds one cycle. A merger's output i needs the heads of its
+9 + j. Each merger adds one cycle. A merger's output i needs the heads of its
 inputs at positions that add to i, and both have arrived by 8 + i, so the
-tree never waits and slot j leaves the root at 11 + j. With k at most 16 the
-last slot leaves at 26 and the counts are registered at 27, whatever k is.
-A k of 20 would run the merge to edge 30, which is why TOPK refuses values
+tree never waits and slot j leaves the root at 12 + j. With k at most 16 the
+last slot leaves at 27 and the counts are registered at 28, whatever k is.
+A k of 20 would run the merge to edge 31, which is why TOPK refuses values
 above 16.
 
 3.3 Readback and FP4 path
 -------------------------
 
-The counts are registered in every partition at 28, one cycle after the top
-registers them. Column c reads beat b at 28 + c + b and drives FP4 beat b nine
-cycles later, at 37 + c + b, which covers the ring read, the block maximum over
+The counts are registered in every partition at 29, one cycle after the top
+registers them. Column c reads beat b at 29 + c + b and drives FP4 beat b nine
+cycles later, at 38 + c + b, which covers the ring read, the block maximum over
 four beats, the scale and the packing. The beat then passes 3 - c stations
-to leave column 3 at 40 + b and is registered at the east ports at 41 + b.
-The FP4 latency is 41 cycles for every token and every k, 3 cycles under the
+to leave column 3 at 41 + b and is registered at the east ports at 42 + b.
+The FP4 latency is 42 cycles for every token and every k, 2 cycles under the
 limit of 44.
 
 3.4 Gather
 ----------
 
-The gather issues from edge 27. A row issued at t reaches column 3's
+The gather issues from edge 28. A row issued at t reaches column 3's
 ``bank_out`` at t + 6 and the east ports at t + 7. Each bank serves one read
 a cycle and at most four rows issue a cycle, so the 16 rows of k = 16 take
-between 4 cycles (distinct banks, last issue 30, last group 37) and 16 cycles
-(one bank, last issue 42, last group 49). The last row group therefore leaves
-at most 49 cycles after edge 0, 3 cycles under the limit of 52. A group
+between 4 cycles (distinct banks, last issue 31, last group 38) and 16 cycles
+(one bank, last issue 43, last group 50). The last row group therefore leaves
+at most 50 cycles after edge 0, 2 cycles under the limit of 52. A group
 leaves when all its rows are present, and no issue cycle completes two
 groups, because it would need five rows.
 
@@ -327,20 +334,20 @@ by the next token at the shortest length.
 ============================= ======================= ========================
 Resource                      Token N busy until      Token N+1 first use
 ============================= ======================= ========================
-Merge and list storage        26                      40 (list entry 0)
-Side tile register            41                      59
-Gather issue                  42                      59
-Crossbar and row outputs      49                      66
-FP4 output stream             40 + B                  41 + B
-Shadow list of parity N       c + 27 + B (readback)   c + 3 + 2B (token N+2)
+Merge and list storage        27                      41 (list entry 0)
+Side tile register            42                      60
+Gather issue                  43                      60
+Crossbar and row outputs      50                      67
+FP4 output stream             41 + B                  42 + B
+Shadow list of parity N       c + 28 + B (readback)   c + 4 + 2B (token N+2)
 ============================= ======================= ========================
 
 The shadow list of token N is reused by token N+2, which copies its list at
-c + 3 + 2B. Token N's last beat is read at c + 27 + B, so its zero mask must be
+c + 4 + 2B. Token N's last beat is read at c + 28 + B, so its zero mask must be
 formed within B - 24 cycles of that read, 8 cycles at B = 32.
 
-With B = 16 the next lists would reach the merge at 24, before the counts at
-27. LENGTH therefore refuses values below 2,048.
+With B = 16 the next lists would reach the merge at 25, before the counts at
+28. LENGTH therefore refuses values below 2,048.
 
 
 4 FP4 conversion
@@ -425,20 +432,23 @@ for the south row and into a north channel along the die edge for the north
 row. A top column along the east edge holds the merge, crossbar, side tile and
 output registers, with the register block at its south end. The fill
 register sits at the north edge in the channel between columns 1 and 2, the
-reset synchronizer next to ``rst_n``, and the west cluster in a strip next to
-the west pins.
+reset synchronizer next to ``rst_n``, and the west cluster and west station
+in a strip next to the west pins.
 
 The die outline follows from the partition outline fixed at RTL freeze
 (85.968 x 138.240 um, section 10) and the channels listed in the following
-table. The top column is sized from the top's own cell area at a utilization
+table. The top column is 50.688 um wide, which gives the die outline of
+section 13. It was first sized from the top's own cell area at a utilization
 of 50%, with room for the buffers that placement adds, and is wider than the
-plan's 22 um because the top holds about 30,000 cells of its own. The figures
-are those of run r11.
+plan's 22 um because the top holds about 30,000 cells of its own. The
+floorplan now keeps the width fixed and stops if the top's cells (the west
+station apart) would need more than 55% of the column. The figures are those
+of run r11.
 
 =========================== =========== ===========================================
 Item                        Size (um)   Note
 =========================== =========== ===========================================
-West strip                  9.984       West cluster and ``act_*`` pins
+West strip                  9.984       West cluster, west station and ``act_*`` pins
 South strip                 4.032       Below the south row
 Column channel              10.032      Between columns, crossed by station wires
 Middle channel              11.904      South row's channel edge
@@ -759,10 +769,10 @@ The timing margins are listed in the following table.
 ================================== =========== =========== ===========
 Margin                             Planned     Limit       Margin
 ================================== =========== =========== ===========
-FP4 latency                        41          44          3 cycles
-Last row group                     49          52          3 cycles
+FP4 latency                        42          44          2 cycles
+Last row group                     50          52          2 cycles
 Ring readback before overwrite     28 + b      129 - B + b 101 - B
-Shadow list reuse                  c + 27 + B  c + 3 + 2B  B - 24
+Shadow list reuse                  c + 28 + B  c + 4 + 2B  B - 24
 ================================== =========== =========== ===========
 
 Every station added to the list, FP4 or gather path is charged against the
@@ -818,7 +828,7 @@ side tile, the FP4 packing, the gathered rows with their issue schedule and
 the west cluster's framing. ``model/gen_cases.py`` writes the testbench case
 folders under ``tests/cases/`` from fixed seeds, and checks that each case
 reaches what it was written for (for example every rounding tie in the
-special case, and rows in one bank giving a last group at edge 49).
+special case, and rows in one bank giving a last group at edge 50).
 ``tests/test_model.py`` holds hand-worked checks of the model and fails when
 the case folders differ from a fresh generation.
 

@@ -454,7 +454,7 @@ def check_banks(tokens):
         if found != banks:
             raise AssertionError(f"bank case selects banks {sorted(found)}")
     latency = [token["rows"][-1]["edge"] for token in tokens[:3]]
-    if latency != [49, 49, 37]:
+    if latency != [50, 50, 38]:
         raise AssertionError(f"bank case row latency {latency}")
 
 

@@ -261,7 +261,7 @@ def side_tile(selection, k):
 # Weight rows and gather
 # -----------------------------------------------------------------------------
 
-GATHER_FIRST_ISSUE = 27
+GATHER_FIRST_ISSUE = 28
 GATHER_TO_PORT = 7
 
 

@@ -40,8 +40,9 @@ module tkr_regs (
   localparam logic [4:0]  TOPK_RESET   = 5'd16;
   localparam logic [12:0] LENGTH_RESET = 13'd4096;
 
-  // The last token's final FP4 beat leaves 104 edges after its last input
-  // beat, and the stop acknowledgement takes two edges to get here.
+  // The last token's final FP4 beat leaves 105 edges after its last input
+  // beat (FP4 latency 42 and 63 more beats), and the stop acknowledgement
+  // takes two edges to get here, which leaves three edges to spare.
   localparam logic [6:0]  DRAIN_LAST   = 7'd110;
 
   // --------------------------------------------------------------------------

@@ -6,12 +6,13 @@ module tkr_west (
   input  logic          clk,
   input  logic          reset,
   input  logic          reset_early,
+  input  logic          scan_en,
   // West port
   input  logic          act_valid,
   input  logic          act_first,
   input  logic [1023:0] act_data,
   output logic          act_ready,
-  // Column 0 stations
+  // West station, to column 0
   output logic          beat_valid,
   output logic [1023:0] beat_data,
   // Run control
@@ -66,10 +67,13 @@ module tkr_west (
   assign keep_framed = framed_q & (act_first == count_zero);
 
   // --------------------------------------------------------------------------
-  // Beat to column 0
+  // Beat to the west station
   // --------------------------------------------------------------------------
-  assign beat_valid = (act_ready & pad_q) | (take & (keep_sync | keep_framed));
-  assign beat_data  = act_data & {1024{!pad_q}};
+  logic          beat_take;
+  logic [1023:0] beat_next;
+
+  assign beat_take = (act_ready & pad_q) | (take & (keep_sync | keep_framed));
+  assign beat_next = act_data & {1024{!pad_q}};
 
   // --------------------------------------------------------------------------
   // Next state
@@ -182,5 +186,42 @@ module tkr_west (
   end
 
   assign running = sync_q | framed_q | pad_q;
+
+  // --------------------------------------------------------------------------
+  // West station
+  // --------------------------------------------------------------------------
+  // A beat taken at edge e is registered here at edge e and in column 0 at
+  // edge e + 1. The port's input budget and the framing logic then end at
+  // this station, and column 0 gets its beat from a register, as every
+  // other column does. Each half of the data has its own clock gate, for
+  // the partition row that it feeds: bits 0 to 511 the south row and bits
+  // 512 to 1023 the north row. A gated half holds its last beat, which
+  // column 0 ignores while beat_valid is low.
+  logic [1:0] station_clk;
+
+  for (genvar h = 0; h < 2; h++) begin : g_station
+    tkr_clock_gate u_station_gate (
+      .clk       (clk),
+      .enable    (beat_take),
+      .scan_en   (scan_en),
+      .gated_clk (station_clk[h])
+    );
+
+    logic [511:0] half_q;
+
+    always_ff @(posedge station_clk[h]) begin
+      half_q <= beat_next[512 * h +: 512];
+    end
+
+    assign beat_data[512 * h +: 512] = half_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_take;
+    end
+  end
 
 endmodule

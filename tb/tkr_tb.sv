@@ -16,8 +16,8 @@ module tkr_tb;
   localparam int WEIGHT_ROWS   = 4096;
   localparam int HISTORY       = 256;
 
-  localparam int FP4_LATENCY   = 41;
-  localparam int GATHER_FIRST  = 27;
+  localparam int FP4_LATENCY   = 42;
+  localparam int GATHER_FIRST  = 28;
   localparam int GATHER_TO_ROW = 7;
   localparam int ROW_LIMIT     = 52;
   localparam int START_LIMIT   = 16;

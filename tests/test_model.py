@@ -214,18 +214,18 @@ def test_weight_location():
 
 def test_gather_all_rows_in_one_bank():
     channels = [64 * beat + 2 * lane for beat in range(4) for lane in range(4)]
-    assert model.gather_issue(channels) == list(range(27, 43))
+    assert model.gather_issue(channels) == list(range(28, 44))
     groups = model.row_groups([(0, channel) for channel in channels], list(range(4096)))
-    assert [group["edge"] for group in groups] == [37, 41, 45, 49]
+    assert [group["edge"] for group in groups] == [38, 42, 46, 50]
     assert [group["last"] for group in groups] == [0, 0, 0, 1]
 
 
 def test_gather_distinct_banks_and_first_conflict():
     distinct = [8 * partition + parity for partition in range(8) for parity in range(2)]
-    assert model.gather_issue(distinct) == [27] * 4 + [28] * 4 + [29] * 4 + [30] * 4
+    assert model.gather_issue(distinct) == [28] * 4 + [29] * 4 + [30] * 4 + [31] * 4
 
     # slot 2 shares a bank with slot 0, so the cycle stops there
-    assert model.gather_issue([0, 1, 2, 8, 9, 16]) == [27, 27, 28, 28, 28, 28]
+    assert model.gather_issue([0, 1, 2, 8, 9, 16]) == [28, 28, 29, 29, 29, 29]
 
 
 def test_row_groups_lanes():

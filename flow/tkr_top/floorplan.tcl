@@ -16,13 +16,22 @@ set db [ord::get_db]
 # Top cell area
 # ----------------------------------------------------------------------------
 # Every flop becomes its SDFH scan twin after the floorplan, so the area is
-# taken for the scan netlist.
+# taken for the scan netlist. The west station (u_west.g_station, 1,024
+# data flops and their two clock gates) stands in the west strip between
+# the act_data pins and column 0, not in the top column, and is counted
+# apart.
 
 set cell_area 0.0
 set scan_area 0.0
+set west_station_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
+    if {[string match {u_west.g_station*} [$inst getName]]} {
+        set west_station_area [expr {$west_station_area + \
+            [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        continue
+    }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[regsub {^DFFHQN} [$master getName] SDFH twin_name]} {
@@ -36,16 +45,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Top column
 # ----------------------------------------------------------------------------
 # The merge, side tile, gather, crossbar, output registers and register block
-# stand in the column at column_density (setup.tcl). top_growth leaves room for
-# the buffers that placement adds (about 20%) and for the placer's inflation
-# of cells where the bank and FP4 buses converge (about 25%). Narrower, the
-# column spilled its logic into the middle and north channels. It is never
-# narrower than the plan's.
+# stand in the column. top_growth leaves room for the buffers that placement
+# adds (about 20%) and for the placer's inflation of cells where the bank and
+# FP4 buses converge (about 25%). The column has the fixed width that gives
+# the specification's die, and the floorplan stops if the top's cells would
+# fill it beyond column_density_limit (setup.tcl). Narrower than the cells
+# needed, the column spilled its logic into the middle and north channels.
 
 set density $column_density
 set column_height [expr {[ord::dbu_to_microns $die_height] - 2 * $core_inset}]
 set needed [expr {($cell_area + $scan_area) * $top_growth / ($density * $column_height) + 2 * $partition_halo}]
-set column [grid_snap [expr {max($top_column, $needed)}] $origin_grid ceil]
+set column [grid_snap $top_column $origin_grid round]
+set column_fill [expr {($cell_area + $scan_area) * $top_growth / \
+    (([ord::dbu_to_microns $column] - 2 * $partition_halo) * $column_height)}]
+if {$column_fill > $column_density_limit} {
+    error [format "floorplan.tcl: the top's cells need %.2f of the %.3f um column, above %.2f" \
+        $column_fill [ord::dbu_to_microns $column] $column_density_limit]
+}
 set die_width [expr {[grid_snap [ord::dbu_to_microns $east_column_x] $origin_grid ceil] + $column}]
 
 # ----------------------------------------------------------------------------
@@ -64,9 +80,10 @@ set ::env(CORE_AREA) [list \
 puts "Outline of tkr_top"
 puts [format "  partition          %8.3f x %.3f um" $part_um_width $part_um_height]
 puts [format "  top cells          %8.1f um2, %.1f um2 more as scan" $cell_area $scan_area]
-puts [format "  top column         %8.1f x %.2f / (%.2f x %.1f) + 2 x %.2f = %.2f um, %.3f um used" \
+puts [format "  west station       %8.1f um2 before scan, in the west strip" $west_station_area]
+puts [format "  top column         %8.1f x %.2f / (%.2f x %.1f) + 2 x %.2f = %.2f um at %.2f, %.3f um used at %.3f" \
     [expr {$cell_area + $scan_area}] $top_growth $density $column_height $partition_halo $needed \
-    [ord::dbu_to_microns $column]]
+    $density [ord::dbu_to_microns $column] $column_fill]
 puts [format "  channels           column %.3f, middle %.3f, north %.3f um" \
     [ord::dbu_to_microns [expr {$column_pitch - $part_width}]] \
     [ord::dbu_to_microns [expr {$row_pitch - $part_height}]] \

@@ -18,12 +18,15 @@ set south_strip          4.0
 set column_channel       10.0
 set middle_channel       12.0
 set north_channel        12.0
-set top_column           22.0
+# The column width gives the specification's die of 434.688 x 304.320 um.
+# The sizing below only checks that the top's cells fit it.
+set top_column           50.688
 set top_growth           1.5
 # Utilization that the top column is sized for, apart from the placer's
-# target density (PLACE_DENSITY), so that a lower target spreads the
-# column's cells without widening the die
+# target density (PLACE_DENSITY), and the most that the fixed column may
+# need before the floorplan stops
 set column_density       0.50
+set column_density_limit 0.55
 set max_channel          12.0
 
 set core_inset           1.08

@@ -78,8 +78,8 @@ The findings on the plan are listed in the following table.
        passing
      - closed (r16)
    * - R5
-     - k = 20 is accepted while idle. The merge then runs to edge 30, past the
-       selection at 27, and the gather ends at 53, past the limit of 52. A
+     - k = 20 is accepted while idle. The merge then runs to edge 31, past the
+       selection at 28, and the gather ends at 54, past the limit of 52. A
        length of 1,024 channels brings the next token's lists to the merge
        while it is still busy.
      - minor
@@ -115,7 +115,8 @@ The findings on the plan are listed in the following table.
 2 Cases worked through the fixed design
 =======================================
 
-Two further cases on the fixed design are given in the following table.
+Further cases on the fixed design and on later changes to it are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +130,8 @@ Two further cases on the fixed design are given in the following table.
      - Status
    * - C1
      - k = 4 with the four rows in distinct banks. The rows leave at about
-       edges 34 to 36 and the side tile at 41. A reset that takes effect at
-       edge 38 leaves the receiver with a row set and no side tile, so every
+       edges 35 to 37 and the side tile at 42. A reset that takes effect at
+       edge 39 leaves the receiver with a row set and no side tile, so every
        later token is paired with the previous token's rows.
      - serious
      - ``fp4_flush`` is high while the internal reset is asserted. The
@@ -147,6 +148,33 @@ Two further cases on the fixed design are given in the following table.
        west cluster goes to SYNC. A stop completes from either state, because
        padding always ends the token.
      - test=framing
+     - in place
+   * - C3
+     - No failing case. The west station (one register stage before column 0,
+       FP4 latency 42 and last row group 50) was worked through edge by edge.
+       A token broken at beat 20 of 32 is padded through the station and
+       leaves its side tile 42 edges after its last zero beat. A STOP during
+       a 64-beat token ends it, its last FP4 beat leaves at 105 and STOPPED
+       rises at 112, so a fill in load mode cannot reach a weight bank before
+       edge 118, while the last gather read is at 48 at the latest. A reset
+       in mid-token clears the beat held in the station at the same edge as
+       column 0, and nothing leaves after ``fp4_flush``. The station's clock
+       gates take ``scan_en`` alone as test enable. The ring margin stays
+       101 - B, because every partition event moves with its own last beat,
+       and every resource of the consecutive-token table keeps its margin.
+       The tightest is the side tile, whose build registers are loaded to the
+       ports at 42 and rewritten by the next token from 13 + B, 3 cycles
+       later at B = 32 (the table had given 60).
+     - none
+     - No RTL change. The specification's merge argument, side tile row, ring
+       margin row, top column width and top scan estimate were corrected,
+       and R5 and C1 give the new edges. The gating check of the station's
+       clock-gate enable, from ``act_valid`` through the framing logic, was
+       not timed and is left to the top's placed timing.
+     - test=stopstart, test=fill, test=framing, test=reset_mid,
+       test=reset_min, test=cases (back-to-back 2,048-channel tokens) and
+       test=workload, all passing at FP4 latency 42 and row latency up to
+       50; the four-state check
      - in place
 
 3 Findings from implementation

@@ -283,7 +283,7 @@ Row group at the east ports                                  issue + 7, <= 50   
 Column c's entry j leaves at c + 5 + j and passes the 3 - c stations of the
 columns to its east, so every column's entry j is registered in the top at
 9 + j. Each merger adds one cycle. A merger's output i needs the heads of its
-inputs at positions that add to i, and both have arrived by 8 + i, so the
+inputs at positions that add to i, and both have arrived by 9 + i, so the
 tree never waits and slot j leaves the root at 12 + j. With k at most 16 the
 last slot leaves at 27 and the counts are registered at 28, whatever k is.
 A k of 20 would run the merge to edge 31, which is why TOPK refuses values
@@ -335,12 +335,16 @@ by the next token at the shortest length.
 Resource                      Token N busy until      Token N+1 first use
 ============================= ======================= ========================
 Merge and list storage        27                      41 (list entry 0)
-Side tile register            42                      60
+Side tile build registers     42 (tile to the ports)  45 (slot 0 written)
 Gather issue                  43                      60
 Crossbar and row outputs      50                      67
 FP4 output stream             41 + B                  42 + B
 Shadow list of parity N       c + 28 + B (readback)   c + 4 + 2B (token N+2)
 ============================= ======================= ========================
+
+The side tile has the least margin. Its build registers are loaded to the
+ports at 42, and token N+1 writes its slot 0 into them at 13 + B, 3 cycles
+later at B = 32.
 
 The shadow list of token N is reused by token N+2, which copies its list at
 c + 4 + 2B. Token N's last beat is read at c + 28 + B, so its zero mask must be
@@ -437,13 +441,14 @@ in a strip next to the west pins.
 
 The die outline follows from the partition outline fixed at RTL freeze
 (85.968 x 138.240 um, section 10) and the channels listed in the following
-table. The top column is 50.688 um wide, which gives the die outline of
-section 13. It was first sized from the top's own cell area at a utilization
-of 50%, with room for the buffers that placement adds, and is wider than the
-plan's 22 um because the top holds about 30,000 cells of its own. The
-floorplan now keeps the width fixed and stops if the top's cells (the west
-station apart) would need more than 55% of the column. The figures are those
-of run r11.
+table. The top column is 50.736 um wide from the east edge of column 3, which
+gives the die outline of section 13. The floorplan sets it as 50.688 um from
+the first 192 nm grid line east of that edge (384.000 um). It was first sized
+from the top's own cell area at a utilization of 50%, with room for the
+buffers that placement adds, and is wider than the plan's 22 um because the
+top holds about 30,000 cells of its own. The floorplan now keeps the width
+fixed and stops if the top's cells (the west station apart) would need more
+than 55% of the column. The figures are those of run r11.
 
 =========================== =========== ===========================================
 Item                        Size (um)   Note
@@ -687,11 +692,12 @@ chain lengths are estimated in the following table.
 Level           Flops (estimate)      Per chain (estimate)
 =============== ===================== =======================
 ``tkr_part``    4,300                 2,150
-``tkr_top``     7,100                 3,550
+``tkr_top``     8,125                 4,063
 Measured        to be measured        to be measured
 =============== ===================== =======================
 
-At 5 ns a chain of 3,550 flops shifts in 17.8 us.
+The top's estimate includes the 1,025 flops of the west station. At 5 ns a
+chain of 4,063 flops shifts in 20.3 us.
 
 
 9 Power
@@ -764,16 +770,20 @@ Cell area                                 3,400 um2           4,335 um2
 Top column area                           6,560 um2           15,348 um2 (50.736 x 302.5, r11)
 ========================================= =================== ================
 
+The measured figures predate the west station, which adds 1,025 flops (1,024
+data bits and the valid) in the west strip, outside the top column.
+
 The timing margins are listed in the following table.
 
-================================== =========== =========== ===========
-Margin                             Planned     Limit       Margin
-================================== =========== =========== ===========
-FP4 latency                        42          44          2 cycles
-Last row group                     50          52          2 cycles
-Ring readback before overwrite     28 + b      129 - B + b 101 - B
-Shadow list reuse                  c + 28 + B  c + 4 + 2B  B - 24
-================================== =========== =========== ===========
+================================== =========== ================ ===========
+Margin                             Planned     Limit            Margin
+================================== =========== ================ ===========
+FP4 latency                        42          44               2 cycles
+Last row group                     50          52               2 cycles
+Ring readback before overwrite     29 + c + b  130 + c - B + b  101 - B
+Shadow list reuse                  c + 28 + B  c + 4 + 2B       B - 24
+Side tile build registers          42          13 + B           B - 29
+================================== =========== ================ ===========
 
 Every station added to the list, FP4 or gather path is charged against the
 first two margins.

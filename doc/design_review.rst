@@ -157,9 +157,10 @@ the following table.
        a 64-beat token ends it, its last FP4 beat leaves at 105 and STOPPED
        rises at 112, so a fill in load mode cannot reach a weight bank before
        edge 118, while the last gather read is at 48 at the latest. A reset
-       in mid-token clears the beat held in the station at the same edge as
-       column 0, and nothing leaves after ``fp4_flush``. The station's clock
-       gates take ``scan_en`` alone as test enable. The ring margin stays
+       in mid-token clears the station's valid flop at the same edge as
+       column 0, and nothing leaves after ``fp4_flush``. The station's data
+       flops have no clock gate and load every cycle, and column 0 ignores
+       them while the valid flop is low. The ring margin stays
        101 - B, because every partition event moves with its own last beat,
        and every resource of the consecutive-token table keeps its margin.
        The tightest is the side tile, whose build registers are loaded to the
@@ -168,9 +169,10 @@ the following table.
      - none
      - No RTL change. The specification's merge argument, side tile row, ring
        margin row, top column width and top scan estimate were corrected,
-       and R5 and C1 give the new edges. The gating check of the station's
-       clock-gate enable, from ``act_valid`` through the framing logic, was
-       not timed and is left to the top's placed timing.
+       and R5 and C1 give the new edges. A first version gated the data
+       flops, and its gate enable (from ``act_valid`` through the framing
+       logic) missed setup by 83 ps in r21's first clock tree, so the gates
+       were removed.
      - test=stopstart, test=fill, test=framing, test=reset_mid,
        test=reset_min, test=cases (back-to-back 2,048-channel tokens) and
        test=workload, all passing at FP4 latency 42 and row latency up to

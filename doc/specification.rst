@@ -98,9 +98,11 @@ mode.
 
 The west cluster holds the ``act_ready`` register, the beat counter, the
 framing state and its side of the stop handshake. Each accepted or padded
-beat passes a zero-beat gate into the west station, 1,024 data flops behind
-two clock gates (one for each row's half) and a valid flop, which drives
-column 0 of both rows. Without the station, the west port's 355 ps input
+beat passes a zero-beat gate into the west station, 1,024 data flops that
+load every cycle and a valid flop, which drives column 0 of both rows. The
+data flops have no clock gate, because its enable would come from
+``act_valid`` through the framing logic and miss setup at the gate's early
+clock (83 ps in run r21's first clock tree). Without the station, the west port's 355 ps input
 budget and about 210 ps of framing logic and wire reached column 0's
 ``act_in_valid`` 565 ps after the clock, against the partition's input budget
 of 460 ps (run r20, global route).

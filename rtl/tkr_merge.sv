@@ -6,12 +6,12 @@ module tkr_merge (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
-  // Candidate entries from column 3, entry j after edge 7 + j
+  // Candidate entries from column 3, entry j after edge 8 + j
   input  logic             cand_valid,
   input  logic [7:0][15:0] cand_value,
   input  logic [7:0][8:0]  cand_index,
   input  logic [4:0]       topk,
-  // Selection, slot j held after edge 11 + j
+  // Selection, slot j held after edge 12 + j
   output logic             slot_valid,
   output logic [3:0]       slot_number,
   output logic             slot_keep,
@@ -19,7 +19,7 @@ module tkr_merge (
   output logic [11:0]      slot_channel,
   output logic             gather_start,
   output logic             select_done,
-  // Counts to the partitions, after edge 27
+  // Counts to the partitions, after edge 28
   output logic             sel_valid,
   output logic [7:0][4:0]  sel_count
 );
@@ -27,7 +27,7 @@ module tkr_merge (
   // --------------------------------------------------------------------------
   // List storage
   // --------------------------------------------------------------------------
-  // Entry j of every list is written to row j at edge 8 + j and kept until
+  // Entry j of every list is written to row j at edge 9 + j and kept until
   // the next token's entry j arrives. Entries 0 and 1 always go straight
   // into the head registers, so rows 0 and 1 are not stored.
   logic [3:0]             write_row_q;

@@ -42,7 +42,7 @@ module tkr_regs (
 
   // The last token's final FP4 beat leaves 105 edges after its last input
   // beat (FP4 latency 42 and 63 more beats), and the stop acknowledgement
-  // takes two edges to get here, which leaves three edges to spare.
+  // takes two edges to get here.
   localparam logic [6:0]  DRAIN_LAST   = 7'd110;
 
   // --------------------------------------------------------------------------

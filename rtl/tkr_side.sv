@@ -27,7 +27,7 @@ module tkr_side (
   // --------------------------------------------------------------------------
   // Build registers
   // --------------------------------------------------------------------------
-  // Slot j is written at edge 12 + j, and slots at or above k are written as
+  // Slot j is written at edge 13 + j, and slots at or above k are written as
   // zero, so every entry is rewritten for every token.
   logic [15:0]       build_clk;
   logic [15:0][15:0] build_value_q;
@@ -53,7 +53,7 @@ module tkr_side (
     assign build_index_q[j] = index_q;
   end
 
-  // Slot 15 is written at edge 27, and the gather may load it into its
+  // Slot 15 is written at edge 28, and the gather may load it into its
   // window at that same edge, so it is forwarded while it is written.
   logic        last_writing;
   logic [11:0] last_channel;
@@ -70,7 +70,7 @@ module tkr_side (
   // --------------------------------------------------------------------------
   // Output timer
   // --------------------------------------------------------------------------
-  // The counts leave at edge 27 and the tile at edge 41, with the first FP4
+  // The counts leave at edge 28 and the tile at edge 42, with the first FP4
   // beat of the token.
   localparam logic [3:0] SIDE_DELAY = 4'd14;
 

@@ -143,7 +143,6 @@ module tkr_top (
     .clk           (clk),
     .reset         (reset[0]),
     .reset_early   (reset_early[0]),
-    .scan_en       (scan_en),
     .act_valid     (act_valid),
     .act_first     (act_first),
     .act_data      (act_data),

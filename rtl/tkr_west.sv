@@ -6,7 +6,6 @@ module tkr_west (
   input  logic          clk,
   input  logic          reset,
   input  logic          reset_early,
-  input  logic          scan_en,
   // West port
   input  logic          act_valid,
   input  logic          act_first,
@@ -191,29 +190,13 @@ module tkr_west (
   // West station
   // --------------------------------------------------------------------------
   // A beat taken at edge e is registered here at edge e and in column 0 at
-  // edge e + 1. The port's input budget and the framing logic then end at
-  // this station, and column 0 gets its beat from a register, as every
-  // other column does. Each half of the data has its own clock gate, for
-  // the partition row that it feeds: bits 0 to 511 the south row and bits
-  // 512 to 1023 the north row. A gated half holds its last beat, which
-  // column 0 ignores while beat_valid is low.
-  logic [1:0] station_clk;
-
-  for (genvar h = 0; h < 2; h++) begin : g_station
-    tkr_clock_gate u_station_gate (
-      .clk       (clk),
-      .enable    (beat_take),
-      .scan_en   (scan_en),
-      .gated_clk (station_clk[h])
-    );
-
-    logic [511:0] half_q;
-
-    always_ff @(posedge station_clk[h]) begin
-      half_q <= beat_next[512 * h +: 512];
-    end
-
-    assign beat_data[512 * h +: 512] = half_q;
+  // edge e + 1, so the port's input budget and the framing logic end at a
+  // top register. The data flops load every cycle and column 0 ignores them
+  // while beat_valid is low. They have no clock gate because a gate's enable
+  // would come from act_valid through the framing logic and need its setup
+  // before the gate's early clock (r21's first tree missed it by 83 ps).
+  always_ff @(posedge clk) begin
+    beat_data <= beat_next;
   end
 
   always_ff @(posedge clk) begin

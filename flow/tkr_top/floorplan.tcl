@@ -16,10 +16,9 @@ set db [ord::get_db]
 # Top cell area
 # ----------------------------------------------------------------------------
 # Every flop becomes its SDFH scan twin after the floorplan, so the area is
-# taken for the scan netlist. The west station (u_west.g_station, 1,024
-# data flops and their two clock gates) stands in the west strip between
-# the act_data pins and column 0, not in the top column, and is counted
-# apart.
+# taken for the scan netlist. The west station's 1,024 data flops
+# (u_west.beat_data) stand in the west strip between the act_data pins and
+# column 0, not in the top column, and are counted apart.
 
 set cell_area 0.0
 set scan_area 0.0
@@ -27,7 +26,7 @@ set west_station_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {[string match {u_west.g_station*} [$inst getName]]} {
+    if {[string match {u_west.beat_data*} [$inst getName]]} {
         set west_station_area [expr {$west_station_area + \
             [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         continue

@@ -81,10 +81,10 @@ set members(fill_station_west) {{^u_fill\.fill_data\\\[(\d|\d\d|1[0-2]\d)\\\]} {
 set members(fill_station_east) {{^u_fill\.fill_data\\\[(2[5-9]\d|3\d\d)\\\]} {^u_fill\.fill_addr\\\[(1\d|2\d)\\\]}
                                 {^u_fill\.fill_valid\\\[[2367]\\\]} {^u_fill\.g_station\\\[1\\\]}}
 set members(reset_synchronizer) {u_reset.u_sync.*}
-# The west station's data flops and clock gates stand in the west strip
-# beside the act_data pins, outside the cluster's region; its valid flop
-# stays in the cluster, halfway between the two act_in_valid pin groups.
-set members(west_cluster)       {{^u_west\.(?!g_station)}}
+# The west station's data flops stand in the west strip beside the
+# act_data pins, outside the cluster's region. Its valid flop stays in the
+# cluster, halfway between the two act_in_valid pin groups.
+set members(west_cluster)       {{^u_west\.(?!beat_data)}}
 
 # A member is a glob pattern, or a regular expression if it starts with ^
 proc group_members {block patterns} {

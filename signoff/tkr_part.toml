@@ -6,10 +6,10 @@
 include = "signoff/tkr_part.limits.toml"
 design = "designs/tkr_part.json"
 
-# The routed database after its last setup and hold repairs (part-eco), or
+# The routed database after its threshold and slew repairs (part-slew), or
 # with -D part_results=... the routed one before them (PART_ECO = 0)
 [vars]
-part_results = "build/part/results/asap7/tkr_part/base_eco"
+part_results = "build/part/results/asap7/tkr_part/base_slew"
 
 [files]
 synth = "build/part/results/asap7/tkr_part/base/1_2_yosys.v"

@@ -26,7 +26,7 @@ PART_STAGE   = $(call stage,$(PART_STAMPS),$(1),$(2))
 PART_FLOW    = flow/tkr_part
 
 .PHONY: part-package part-pictures part-synth part-floorplan part-gpl part-place part-cts \
-        part-grt part-route part-final part-eco part-views part-views-early \
+        part-grt part-route part-final part-eco part-slew part-views part-views-early \
         part-views-floorplan part-report part-sweep part-early ci-part
 
 # ----------------------------------------------------------------------------
@@ -149,6 +149,39 @@ part-eco: part-final
 	        RUN_LOG_NAME_STEM=6_final_summary
 	@cat $(PART_ECO_REPORTS)/6_final_summary.txt
 
+# Slew misses left behind the threshold ECO come from long wires, such as
+# net5990 round the north end of the weight pair. Each such net gets a
+# repeater halfway along its route (flow/common/slew_eco.tcl), and only the
+# nets whose pins changed are routed again, in a flow variant of its own.
+PART_SLEW_VARIANT  = $(PART_VARIANT)_slew
+PART_SLEW_RESULTS  = $(PART_WORK)/results/asap7/tkr_part/$(PART_SLEW_VARIANT)
+PART_SLEW_REPORTS  = $(PART_WORK)/reports/asap7/tkr_part/$(PART_SLEW_VARIANT)
+PART_SLEW_ORFS     = $(call orfs,$(PART_CONFIG),$(PART_WORK),$(PART_SLEW_VARIANT)) \
+                     PART_VERILOG='$(PART_VERILOG)'
+PART_SLEW_SETTINGS = SLEW_ECO_BUFFER=BUFx4_ASAP7_75t_L SLEW_ECO_MAX_MOVE=5 SLEW_ECO_END_ITERATION=20
+
+part-slew: part-eco
+	$(call PART_STAGE,slew,report_eco) \
+	    --input flow/common/slew_eco.tcl $(PART_FLOW)/fastroute.tcl \
+	    --setting "$(PART_SLEW_SETTINGS)" \
+	    --output $(PART_SLEW_RESULTS)/6_1_fill.odb -- \
+	    $(PART_SLEW_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/slew_eco.tcl \
+	        SLEW_ECO_SOURCE=$(PART_ECO_RESULTS)/6_final.odb SLEW_ECO_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
+	        ECO_RESULTS=$(PART_SLEW_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_part.sdc \
+	        $(PART_SLEW_SETTINGS) RUN_LOG_NAME_STEM=6_slew_eco
+	@mkdir -p $(PART_WORK)/logs/asap7/tkr_part/$(PART_SLEW_VARIANT) $(PART_SLEW_REPORTS)
+	$(call PART_STAGE,slew_final,slew) \
+	    --output $(PART_SLEW_RESULTS)/6_final.odb $(PART_SLEW_RESULTS)/6_final.spef \
+	             $(PART_SLEW_RESULTS)/6_final.v $(PART_SLEW_RESULTS)/6_final.gds -- \
+	    $(PART_SLEW_ORFS) do-6_report do-gds
+	$(call PART_STAGE,report_slew,slew_final) \
+	    --input flow/common/report.tcl \
+	    --output $(PART_SLEW_REPORTS)/6_final_summary.txt -- \
+	    $(PART_SLEW_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report.tcl \
+	        REPORT_STAGE=6_final REPORT_SPEF=$(PART_SLEW_RESULTS)/6_final.spef \
+	        RUN_LOG_NAME_STEM=6_final_summary
+	@cat $(PART_SLEW_REPORTS)/6_final_summary.txt
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -183,14 +216,14 @@ part-views-early: part-cts
 	$(PART_EARLY_ORFS) do-klayout_tech do-klayout do-gds-merged
 	cp $(dir $(PART_EARLY_DEF))6_1_merged.gds $(PART_VIEWS)/tkr_part.gds
 
-# The final views come from the repaired database, or with PART_ECO = 0
-# from the routed one before the ECO. ASAP7 has one set of extraction
-# rules, so the slow and fast parasitics of the flat timing are the same
-# extraction.
+# The final views come from the database after both ECOs, or with
+# PART_ECO = 0 from the routed one before them. ASAP7 has one set of
+# extraction rules, so the slow and fast parasitics of the flat timing are
+# the same extraction.
 PART_ECO ?= 1
-PART_VIEW_RESULTS = $(if $(filter 1,$(PART_ECO)),$(PART_ECO_RESULTS),$(PART_RESULTS))
+PART_VIEW_RESULTS = $(if $(filter 1,$(PART_ECO)),$(PART_SLEW_RESULTS),$(PART_RESULTS))
 
-part-views: $(if $(filter 1,$(PART_ECO)),part-eco,part-final)
+part-views: $(if $(filter 1,$(PART_ECO)),part-slew,part-final)
 	@mkdir -p $(PART_VIEWS)
 	$(call part_view,6_final,slow,1,$(PART_VIEW_RESULTS)/6_final.spef,$(PART_VIEW_RESULTS))
 	$(call part_view,6_final,typ,0,$(PART_VIEW_RESULTS)/6_final.spef,$(PART_VIEW_RESULTS))

@@ -1,0 +1,518 @@
+# ============================================================================
+# slew_eco.tcl
+# Slew repair on a routed level by rerouted repeaters
+# ============================================================================
+# A slew miss far from its driver comes from the wire's own resistance,
+# which a stronger driver does not reduce. Each net with load pins over the
+# limit therefore gets one buffer for exactly those pins, placed halfway
+# along the routed path to the farthest of them, and the changed nets are
+# routed again with every other wire held as it was.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SLEW_ECO_SOURCE)
+set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
+
+proc load_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+load_parasitics $::env(SLEW_ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+load_parasitics $::env(SLEW_ECO_SPEF)
+set_propagated_clock [all_clocks]
+
+proc ps {value} { return [format "%.1f" $value] }
+
+# Pins over the slew limit at any corner, each with its slack
+proc slew_misses {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set misses {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+            dict set misses $pin $slack
+        }
+    }
+    if {[dict size $misses] != [regexp -all {\(VIOLATED\)} $text]} {
+        error "slew_eco.tcl: slew report lines not read"
+    }
+    return $misses
+}
+
+report_worst_slack -max
+report_worst_slack -min
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+set misses_before [slew_misses]
+report_check_types -max_slew -violators
+puts "slew_eco.tcl: [dict size $misses_before] slew misses before"
+if {![dict size $misses_before]} {
+    error "slew_eco.tcl: no slew miss to repair in $::env(SLEW_ECO_SOURCE)"
+}
+
+# ----------------------------------------------------------------------------
+# Failing pins by net
+# ----------------------------------------------------------------------------
+set repairs {}
+dict for {name slack} $misses_before {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        error "slew_eco.tcl: $name is not a load pin, and only loads are repaired here"
+    }
+    dict lappend repairs [get_full_name [get_nets -of_objects $pin]] $name
+}
+
+# ----------------------------------------------------------------------------
+# Routed path
+# ----------------------------------------------------------------------------
+# The net's wire as a graph of its points (x y in dbu). The router writes
+# each straight piece as a path of its own, joined to the others at shared
+# points (vias) or inside another piece (tees), so every piece is cut at
+# each point of the net that lies on it.
+proc wire_graph {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        error "slew_eco.tcl: [$net getName] has no wire"
+    }
+    set starts [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+    set pieces {}
+    set points {}
+    set previous ""
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $starts} {
+            set previous ""
+            continue
+        }
+        if {$opcode == $::odb::dbWireDecoder_POINT} {
+            set point [$decoder getPoint]
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+        } else {
+            continue
+        }
+        dict set points $point 1
+        if {$previous ne "" && $previous ne $point} {
+            lappend pieces [list $previous $point]
+        }
+        set previous $point
+    }
+
+    set graph {}
+    foreach point [dict keys $points] {
+        dict set graph $point {}
+    }
+    foreach piece $pieces {
+        lassign $piece start end
+        lassign $start x0 y0
+        lassign $end x1 y1
+        set on {}
+        foreach point [dict keys $points] {
+            lassign $point x y
+            if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)} {
+                lappend on [list $point [expr {abs($x - $x0) + abs($y - $y0)}]]
+            }
+        }
+        set on [lsort -integer -index 1 $on]
+        for {set i 1} {$i < [llength $on]} {incr i} {
+            lassign [lindex $on [expr {$i - 1}]] a at
+            lassign [lindex $on $i] b bt
+            dict lappend graph $a [list $b [expr {$bt - $at}]]
+            dict lappend graph $b [list $a [expr {$bt - $at}]]
+        }
+    }
+    return $graph
+}
+
+proc nearest_point {graph x y} {
+    set best ""
+    set best_distance 1e30
+    foreach point [dict keys $graph] {
+        lassign $point px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Distances along the wire from one point, and each point's predecessor
+proc shortest_paths {graph source} {
+    set distance [dict create $source 0]
+    set previous {}
+    set open [list $source]
+    set done {}
+    while {[llength $open]} {
+        set current [lindex [lsort -real -index 1 [lmap point $open { list $point [dict get $distance $point] }]] 0 0]
+        set open [lsearch -all -inline -not -exact $open $current]
+        dict set done $current 1
+        foreach edge [dict get $graph $current] {
+            lassign $edge next length
+            if {[dict exists $done $next]} continue
+            set through [expr {[dict get $distance $current] + $length}]
+            if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+                if {![dict exists $distance $next]} {
+                    lappend open $next
+                }
+                dict set distance $next $through
+                dict set previous $next $current
+            }
+        }
+    }
+    return [list $distance $previous]
+}
+
+proc iterm_of {pin_name} {
+    set pin [get_pins $pin_name]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+# Cells cannot stand over a macro, nor in its halo
+set macro_boxes {}
+set halo [ord::microns_to_dbu 2.0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+proc over_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+
+# The point of the wire nearest to halfway from the driver to the farthest
+# pin of the list that is clear of the macros, in dbu, with the length of
+# the wire to that pin in um. A wire that crosses a macro on the upper
+# layers (M4 and up) gets its buffer at one end of the crossing.
+proc halfway {net pin_names} {
+    set graph [wire_graph $net]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+        error "slew_eco.tcl: [$net getName] has no driving cell"
+    }
+    lassign [$driver getAvgXY] found x y
+    set source [nearest_point $graph $x $y]
+    lassign [shortest_paths $graph $source] distance previous
+    set far ""
+    set far_length -1
+    foreach name $pin_names {
+        lassign [[iterm_of $name] getAvgXY] found x y
+        set point [nearest_point $graph $x $y]
+        if {![dict exists $distance $point]} {
+            error "slew_eco.tcl: no routed path from the driver of [$net getName] to $name"
+        }
+        if {[dict get $distance $point] > $far_length} {
+            set far $point
+            set far_length [dict get $distance $point]
+        }
+    }
+
+    # Points every 0.5 um along the path, from the far pin back
+    set step [ord::microns_to_dbu 0.5]
+    set middle [expr {$far_length / 2.0}]
+    set best ""
+    set best_offset 1e30
+    set point $far
+    while {$point ne $source} {
+        set back [dict get $previous $point]
+        lassign $back x0 y0
+        lassign $point x1 y1
+        set start [dict get $distance $back]
+        set length [expr {[dict get $distance $point] - $start}]
+        for {set along 0} {$along <= $length} {incr along $step} {
+            set x [expr {$x0 + ($length ? ($x1 - $x0) * $along / $length : 0)}]
+            set y [expr {$y0 + ($length ? ($y1 - $y0) * $along / $length : 0)}]
+            set offset [expr {abs($start + $along - $middle)}]
+            if {$offset < $best_offset && ![over_macro $x $y]} {
+                set best [list $x $y]
+                set best_offset $offset
+            }
+        }
+        set point $back
+    }
+    if {$best eq ""} {
+        error "slew_eco.tcl: the wire of [$net getName] has no point clear of the macros"
+    }
+    return [concat $best [ord::dbu_to_microns $far_length]]
+}
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+set planned {}
+dict for {net_name pins} $repairs {
+    set net [$block findNet $net_name]
+    lassign [halfway $net $pins] x y length
+    dict set planned $net_name [list $x $y $length $pins]
+    puts [format "slew_eco.tcl: %s, %d of %d loads over, farthest %.1f um of wire from the driver, buffer at (%.2f, %.2f)" \
+        $net_name [llength $pins] [expr {[llength [$net getITerms]] - 1}] $length \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Fillers come out so that the buffers find room, and the global router
+# tracks every change from here on, so that the new nets get guides.
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set original {}
+foreach inst [$block getInsts] {
+    dict set original [$inst getName] 1
+}
+set index 0
+set buffers {}
+dict for {net_name entry} $planned {
+    lassign $entry x y length pins
+    insert_buffer -buffer_cell $::env(SLEW_ECO_BUFFER) -load_pins [get_pins $pins] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slew_buffer_$index -net_name slew_net_$index
+    # The resizer may add a number to the names given, so the new cell is
+    # found as the one cell that was not there before.
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $original [$inst getName]] && ![dict exists $buffers [$inst getName]]} {
+            lappend added [$inst getName]
+        }
+    }
+    if {[llength $added] != 1} {
+        error "slew_eco.tcl: [llength $added] cells added on $net_name ([join $added { }]), one expected"
+    }
+    dict set buffers [lindex $added 0] [list $net_name $x $y]
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Legalize
+# ----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set max_move [ord::microns_to_dbu $::env(SLEW_ECO_MAX_MOVE)]
+dict for {buffer_name entry} $buffers {
+    lassign $entry net_name x y
+    set inst [$block findInst $buffer_name]
+    set box [$inst getBBox]
+    set move [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    puts [format "slew_eco.tcl: %s placed at (%.2f, %.2f), %.2f um from its plan" $buffer_name \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns $move]]
+    if {$move > $max_move} {
+        error "slew_eco.tcl: $buffer_name moved [ord::dbu_to_microns $move] um in legalization"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
+        error "slew_eco.tcl: [$inst getName] left as [$inst getPlacementStatus]"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+# Every net on a pin of a new buffer changed its pins. Wires are removed
+# before the incremental global route, which otherwise counts them as
+# obstructions.
+set changed {}
+dict for {buffer_name entry} $buffers {
+    foreach iterm [[$block findInst $buffer_name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "slew_eco.tcl: [dict size $changed] nets to route: [join [dict keys $changed] {, }]"
+global_route -end_incremental
+
+# The detailed router takes up every net that has a wire. Its first pass
+# over this partition had reached 10% after 5 min 48 s on 3 threads, and
+# r19's ECO came out of such a route with 4,486 spacing markers on nets
+# that it had not edited. Every other net is therefore held for the route
+# as a special net, whose shapes are fixed, and gets its own wire back
+# after. Its guides are dropped, because the router stops on a guide that
+# no routed net owns (DRT-0218).
+set held {}
+set shape_count 0
+set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} {
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set started 0
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $paths} {
+            set started 0
+            continue
+        }
+        if {$opcode == $::odb::dbWireDecoder_JUNCTION} {
+            error "slew_eco.tcl: [$net getName] has a junction, which the hold does not copy"
+        }
+        set shape ""
+        if {$opcode == $::odb::dbWireDecoder_POINT} {
+            set point [$decoder getPoint]
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+        }
+        if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            if {$started} {
+                set shape [$wire getShape [$decoder getJunctionId]]
+            }
+            set started 1
+        } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set shape [$wire getShape [$decoder getJunctionId]]
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            # A patch is stored as four offsets from the last point, which
+            # the decoder's own accessor cannot return to Tcl.
+            set id [$decoder getJunctionId]
+            lassign $point x y
+            odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + [$wire getData $id]}] \
+                [expr {$y + [$wire getData [expr {$id + 1}]]}] [expr {$x + [$wire getData [expr {$id + 2}]]}] \
+                [expr {$y + [$wire getData [expr {$id + 3}]]}] NONE
+            incr shape_count
+        }
+        if {$shape eq ""} {
+            continue
+        }
+        if {$shape eq "NULL"} {
+            error "slew_eco.tcl: a shape of [$net getName] could not be read"
+        }
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            set box [$shape getBox]
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+        incr shape_count
+    }
+    odb::dbWire_detach $wire
+    $net clearGuides
+    $net setSpecial
+    dict set held [$net getName] [list $net $wire $swire]
+}
+puts "slew_eco.tcl: [dict size $held] nets held with $shape_count shapes"
+
+# The router stopped with a segmentation fault in its update of the pins'
+# access points (dbITerm::setAccessPoint) while the routed level's own were
+# still stored. It computes them afresh in any case.
+set access_points [$block getAccessPoints]
+foreach point $access_points {
+    odb::dbAccessPoint_destroy $point
+}
+puts "slew_eco.tcl: [llength $access_points] stored access points removed"
+
+set drc_report $::env(REPORTS_DIR)/slew_eco_route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(SLEW_ECO_END_ITERATION) -verbose 1
+
+dict for {name entry} $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    odb::dbWire_attach $wire $net
+}
+
+file mkdir $::env(ECO_RESULTS)
+if {![design_is_routed -verbose]} {
+    write_db $::env(ECO_RESULTS)/6_slew_unrouted.odb
+    error "slew_eco.tcl: nets are left unrouted, database in $::env(ECO_RESULTS)/6_slew_unrouted.odb"
+}
+if {![file exists $drc_report]} {
+    error "slew_eco.tcl: the router wrote no violation report $drc_report"
+}
+set stream [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+puts "slew_eco.tcl: $markers routing markers left"
+if {$markers} {
+    write_db $::env(ECO_RESULTS)/6_slew_markers.odb
+    error "slew_eco.tcl: $markers routing markers left in $drc_report"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Extraction drops the router's patches, so the database is written first
+# and takes its final name only once the checks below pass.
+set unchecked $::env(ECO_RESULTS)/6_1_fill_unchecked.odb
+write_db $unchecked
+
+# ----------------------------------------------------------------------------
+# Extracted result
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(REPORTS_DIR)/slew_eco.spef
+write_spef $spef
+load_parasitics $spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+set setup_after [sta::worst_slack -max]
+set hold_after  [sta::worst_slack -min]
+set misses_after [slew_misses]
+
+set stream [open $::env(REPORTS_DIR)/slew_eco_buffers.rpt w]
+puts $stream "# buffer, net, pins taken over, wire to the farthest (um), place (um), slew at its input (ps) (written by flow/common/slew_eco.tcl)"
+dict for {buffer_name entry} $buffers {
+    lassign $entry net_name
+    lassign [dict get $planned $net_name] x y length pins
+    set inst [$block findInst $buffer_name]
+    lassign [$inst getLocation] place_x place_y
+    set input [get_pins $buffer_name/A]
+    puts $stream [format "%s,%s,%s,%.1f,%.2f %.2f,%s" $buffer_name $net_name [join $pins " "] $length \
+        [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y] [ps [get_property $input slew_max]]]
+}
+close $stream
+
+puts [format "slew_eco.tcl: %d buffers; setup %s to %s ps, hold %s to %s ps, slew misses %d to %d" \
+    [dict size $buffers] [ps $setup_before] [ps $setup_after] [ps $hold_before] [ps $hold_after] \
+    [dict size $misses_before] [dict size $misses_after]]
+if {$setup_after < $setup_before && $setup_after < 0} {
+    error "slew_eco.tcl: setup went from [ps $setup_before] to [ps $setup_after] ps"
+}
+if {$hold_after < $hold_before && $hold_after < 0} {
+    error "slew_eco.tcl: hold went from [ps $hold_before] to [ps $hold_after] ps"
+}
+if {[dict size $misses_after] >= [dict size $misses_before]} {
+    error "slew_eco.tcl: slew misses went from [dict size $misses_before] to [dict size $misses_after]"
+}
+
+write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+file rename -force $unchecked $::env(ECO_RESULTS)/6_1_fill.odb

@@ -12,7 +12,6 @@ set halo  [ord::microns_to_dbu $partition_halo]
 
 set register_block_height    10.0
 set reset_synchronizer_size  12.0
-set west_cluster_height      40.0
 
 # Register block at the south end of the top column
 set box(register_block) [list \

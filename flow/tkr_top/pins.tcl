@@ -32,20 +32,64 @@ set die_um_width  [ord::dbu_to_microns $die_width]
 set die_um_height [ord::dbu_to_microns $die_height]
 
 # ----------------------------------------------------------------------------
-# West: activations, level with the column-0 input pins
+# West: activations, in the order of the column-0 input pins
 # ----------------------------------------------------------------------------
-# act_data[128p+j] enters partition p's slice. Column 0 of row p / 4 takes it
-# on act_in slot p % 4, so the port stands at the height and on the layer of
-# that partition pin, and the wire through the gating stays straight.
+# act_data[128p+j] enters partition p's slice on act_in slot p % 4 of column
+# 0 in row p / 4, through a west station flop. The ports keep the order and
+# layer of those partition pins, spread to act_spread times their height
+# range and clear of the west cluster's box, because the station flops and
+# port buffers follow them. Level with the partition pins, they packed the
+# strip beside each row's lowest 66 um to 97% and the tree's legalization
+# failed. Spread over the whole row, the wires back to the partition pins
+# overflowed the strip at global route (r21).
 
-for {set partition 0} {$partition < 8} {incr partition} {
-    set row_origin [ord::dbu_to_microns $part_y([expr {4 * ($partition / 4)}])]
-    for {set bit 0} {$bit < 128} {incr bit} {
-        set mterm [$part_master findMTerm "act_in_data\[[expr {128 * ($partition % 4) + $bit}]\]"]
-        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-        set layer [[$box getTechLayer] getName]
-        set centre [expr {$row_origin + [ord::dbu_to_microns [expr {[$box yMin] + [$box yMax]}]] / 2.0}]
-        place_edge_pin "act_data\[[expr {128 * $partition + $bit}]\]" west $layer $centre \
+set cluster_half [expr {$west_cluster_height / 2 + 1.0}]
+set cluster_low  [expr {[ord::dbu_to_microns $west_cluster_y] - $cluster_half}]
+set cluster_high [expr {[ord::dbu_to_microns $west_cluster_y] + $cluster_half}]
+
+for {set row 0} {$row < 2} {incr row} {
+    set row_low  [expr {[ord::dbu_to_microns $part_y([expr {4 * $row}])] + 1.0}]
+    set row_high [expr {$row_low + $part_um_height - 2.0}]
+    set spans {}
+    foreach {low high} [list $row_low [expr {min($row_high, $cluster_low)}] \
+                             [expr {max($row_low, $cluster_high)}] $row_high] {
+        if {$high > $low} {
+            lappend spans $low $high
+        }
+    }
+    set length 0.0
+    foreach {low high} $spans {
+        set length [expr {$length + $high - $low}]
+    }
+
+    # Partition pin heights of the row's 512 ports
+    set ports {}
+    for {set slice 0} {$slice < 4} {incr slice} {
+        set partition [expr {4 * $row + $slice}]
+        for {set bit 0} {$bit < 128} {incr bit} {
+            set mterm [$part_master findMTerm "act_in_data\[[expr {128 * $slice + $bit}]\]"]
+            set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+            set height [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            lappend ports [list "act_data\[[expr {128 * $partition + $bit}]\]" \
+                [[$box getTechLayer] getName] $height]
+        }
+    }
+    set heights [lmap port $ports { lindex $port 2 }]
+    set lowest  [tcl::mathfunc::min {*}$heights]
+    set highest [tcl::mathfunc::max {*}$heights]
+    set length  [expr {min($length, $act_spread * ($highest - $lowest))}]
+
+    foreach port $ports {
+        lassign $port name layer height
+        set along [expr {($height - $lowest) / ($highest - $lowest) * $length}]
+        foreach {low high} $spans {
+            set position [expr {$low + $along}]
+            if {$position <= $high} {
+                break
+            }
+            set along [expr {$along - ($high - $low)}]
+        }
+        place_edge_pin $name west $layer [on_track $position {*}$track($layer)] \
             $width($layer) $pin_depth $die_um_width $die_um_height
     }
 }

@@ -28,6 +28,8 @@ set top_growth           1.5
 set column_density       0.50
 set column_density_limit 0.55
 set max_channel          12.0
+set west_cluster_height  9.0
+set act_spread           1.5
 
 set core_inset           1.08
 set partition_halo       1.08
@@ -116,8 +118,9 @@ if {[$die dx] > 0} {
 }
 set north_row_top [expr {$part_y(4) + $part_height}]
 
-# The west cluster drives act_in_valid of both column-0 partitions, so it
-# and its handshake pins stand halfway between those pins.
-set valid_box [lindex [[lindex [[$part_master findMTerm {act_in_valid[0]}] getMPins] 0] getGeometry] 0]
-set west_cluster_y [expr {($part_y(0) + $part_y(4) + [$valid_box yMin] + [$valid_box yMax]) / 2}]
+# The west cluster and its handshake pins stand at the west end of the
+# middle channel, so that each row's act_data pins and station flops have
+# the strip beside the row to themselves. With the cluster's box beside the
+# south row, the station's wires around it overflowed the strip (r21).
+set west_cluster_y [expr {($part_y(0) + $part_height + $part_y(4)) / 2}]
 set centre_channel_x [expr {($part_x(1) + $part_width + $part_x(2)) / 2}]

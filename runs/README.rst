@@ -51,6 +51,7 @@ r20     ``tkr_part`` threshold ECO, views,      +7.7     0          +1.9    0   
                      sign-off
 r20     ``tkr_top``  balanced to the partition, -48.7    -293.0     +11.1   0         n/a   6,191         r20_clock_balance
                      global route
+r21     ``tkr_part`` slew ECO, views, sign-off  +7.7     0          +1.9    0         0     3,614         r21_part_slew
 ======= ============ ========================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a
@@ -72,3 +73,4 @@ whole run; its variants are compared in its record. Those of r18 are
 sign-off's on the routed partition before its ECO. Those of r19 are the flow's
 final report on the routed partition before its ECO, extracted (sign-off
 read -11.3 ps and hold met), and the top's flow figures at global route.
+Those of r21 are sign-off's on the partition after its slew ECO.

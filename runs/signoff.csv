@@ -1,19 +1,19 @@
 name,figure,value
 tkr_part,bench_channels_per_cycle,64
-tkr_part,bench_fp4_latency_cycles,41
-tkr_part,bench_row_latency_cycles,42
-tkr_part,cell_area_um2,3613.87
+tkr_part,bench_fp4_latency_cycles,42
+tkr_part,bench_row_latency_cycles,43
+tkr_part,cell_area_um2,3614.08
 tkr_part,core_area_um2,11672.9
 tkr_part,die_area_um2,11884.2
 tkr_part,excepted_endpoints,0
 tkr_part,exceptions,1
-tkr_part,hold_slack_ns,0.001932
+tkr_part,hold_slack_ns,0.001928
 tkr_part,period_ns,0.888889
-tkr_part,power_mw,49.7362
-tkr_part,setup_slack_ns,0.007667
+tkr_part,power_mw,49.7309
+tkr_part,setup_slack_ns,0.007668
 tkr_part,synth_cells,17718
 tkr_part,timed_endpoints,25206
-tkr_part,wire_length_um,314526
+tkr_part,wire_length_um,314517
 tkr_top,bench_channels_per_cycle,64
 tkr_top,bench_fp4_latency_cycles,41
 tkr_top,bench_row_latency_cycles,42

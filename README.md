@@ -14,11 +14,11 @@ top `tkr_top`.
 `tkr_top` routed (run r16): eight copies of `tkr_part` in two rows, the
 channels between them and the top's own column on the east side.
 
-**The design is not signed off.** The partition of the present RTL (r20)
-says OPEN at sign-off on one item: 5 pins over the 250 ps slew limit at SS.
-Its threshold-voltage ECO, which moves no cell and no wire, took setup from
--11.3 to +7.7 ps with hold at +1.9 ps, and it passes every other check,
-LVS, DRC, routing, clocks and IR among them. The top of r16 passes every
+**The design is not signed off.** The partition of the present RTL (r21)
+says PASS at sign-off. Its threshold-voltage ECO, which moves no cell and
+no wire, took setup from -11.3 to +7.7 ps with hold at +1.9 ps, and its
+slew ECO put one repeater on each of the two nets whose far loads were
+over the 250 ps slew limit. The top of r16 passes every
 check of structure, function, equivalence, LVS, DRC and routing, and misses
 setup by 41.5 ps, hold by 21.5 ps, the clock slew and slew limits and its
 share of the static drop. The top on the r20 partition has its registers
@@ -45,16 +45,16 @@ from.
 | Hold, top (FF) | WNS >= 0 | -21.5 ps, 332 endpoints; shift -7.6 ps at SS | r16 sign-off, 6e778c6 |
 | Top LVS, DRC, routing | no violation | pass | r16 sign-off, 6e778c6 |
 | Top clock slew, slew | 60 ps at TT; 320 ps | 248.9 ps on 154 pins; 53 pins over, worst 391.9 ps | r16 sign-off, 6e778c6 |
-| Setup, partition (SS) | WNS >= 0 | +7.7 ps after the threshold ECO | r20 sign-off, 979a709 |
-| Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r20 sign-off, 979a709 |
-| Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | 5 pins over at SS, worst 321.7 ps; 36.0 ps; 26.3 ps | r20 sign-off, 979a709 |
+| Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r21 sign-off, bab013d |
+| Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r21 sign-off, bab013d |
+| Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | none over, worst 249.9 ps at SS; 36.0 ps; 26.3 ps | r21 sign-off, bab013d |
 | Setup and hold, flat | met | func setup -56.9 ps at SS (231 endpoints), hold -33.2 ps at FF (450) | r16 top with r12 partition, extracted, 671e1a9 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
 | Clock skew across the hierarchy | at most 100 ps | 248.5 ps at SS, mean arrivals spread 173.1 ps | r16 top with r12 partition, extracted, 671e1a9 |
-| Static IR drop | 3% summed; top 2% | top 3.07% (VDD), 3.09% (VSS); partition 0.41% | r16 and r20 sign-off; the new top grid reads 1.52% and 1.55% in a psm probe (r18 record) |
-| SLVT share | at most 28% a level | 6.1% top (r16), 12.3% partition (r20) | r16 and r20 |
+| Static IR drop | 3% summed; top 2% | top 3.07% (VDD), 3.09% (VSS); partition 0.41% | r16 and r21 sign-off; the new top grid reads 1.52% and 1.55% in a psm probe (r18 record) |
+| SLVT share | at most 28% a level | 6.1% top (r16), 12.3% partition (r21) | r16 and r21 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
-| Partition cells | about 22,000 | 17,718 synthesized, 26,904 routed | r20 |
+| Partition cells | about 22,000 | 17,718 synthesized, 26,906 routed | r21 |
 | Top cells | about 17,000 | 47,148 routed | r16 |
 
 ## Closed and open
@@ -67,7 +67,7 @@ the bitonic partial sorter of the requirements (design review D1, r15).
 Open: the top's setup on the west port path (the port's 355 ps and the
 top's beat-valid logic against the partition's 460 ps input budget, which
 needs a register stage or a new budget split), hold and slew at the top,
-five slew pins in the partition, clock slew and skew across the hierarchy
+clock slew and skew across the hierarchy
 (the clock budget of the specification, section 6.1), the top's share of
 the static drop (a new grid is in the flow but not yet signed off), the
 north channel at 74% of its tracks against 60% (R7), and a signed-off top
@@ -76,6 +76,9 @@ on the partition of the present RTL.
 Both levels repair their last setup and slew misses by threshold-voltage
 swaps on the routed database (`flow/common/vt_eco.tcl`): ASAP7's R, L and
 SL cells share outline, pins and metal, so no wire is rerouted. The
+partition's last slew misses, on two long nets, then get a repeater each
+(`flow/common/slew_eco.tcl`), and only the nets on the new buffers' pins
+are routed again while every other wire is held. The
 partition views give the registers' mean clock insertion at each corner
 (`tkr_part_CORNER.clock`), and the top balances its registers to it.
 

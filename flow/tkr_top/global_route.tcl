@@ -25,4 +25,3 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
-

@@ -11,6 +11,10 @@
 # keeps those of the floorplan otherwise
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
 
+# Repair after the first route, followed by a full route of every net
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/grt_repair.tcl
+
 # The upper clock nets route on M5 to M7, as in the partition. With the
 # gates split at 60 um, the registers spread 43.6 ps at SS at global route
 # on M5 and up, against 65.7 ps on M4 and up (early partition views).

@@ -71,11 +71,16 @@ top-floorplan: top-synth
 	    --output $(TOP_RESULTS)/2_floorplan.odb -- \
 	    $(TOP_ORFS) do-floorplan
 
+# The stand-in's timing views are rough, and timing-driven placement on
+# them diverged (GPL-0305) once the west station came in, so a top on the
+# stand-in is placed by wire length only.
+TOP_GPL_ARGS = $(if $(filter $(TOP_STANDIN),$(TOP_VIEWS)),GPL_TIMING_DRIVEN=0)
+
 top-gpl: top-floorplan
 	$(call TOP_STAGE,gpl,floorplan) \
 	    --input $(TOP_FLOW)/channels.tcl $(TOP_FLOW)/groups.tcl \
 	    --output $(TOP_RESULTS)/3_3_place_gp.odb -- \
-	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	    $(TOP_ORFS) $(TOP_GPL_ARGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: top-gpl
 	$(call TOP_STAGE,place,gpl) \
@@ -102,7 +107,7 @@ top-cts: top-place
 # Global routing fails on any overflow that its congestion iterations leave
 top-grt: top-cts
 	$(call TOP_STAGE,grt,cts) \
-	    --input $(TOP_FLOW)/route.mk $(TOP_FLOW)/global_route.tcl \
+	    --input $(TOP_FLOW)/route.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/grt_repair.tcl \
 	    --output $(TOP_RESULTS)/5_1_grt.odb -- \
 	    $(TOP_ORFS) do-5_1_grt
 	$(MAKE) --no-print-directory top-stage-report TOP_REPORT_STAGE=5_1_grt TOP_REPORT_AFTER=grt

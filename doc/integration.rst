@@ -35,20 +35,24 @@ and M9 carry only its supply grid (section 2).
 
 Every signal pin is a rectangle at the die edge, 0.4 um deep, 0.024 um wide
 on M4 and M5 and 0.032 um wide on M6. The pins of each edge are given in the
-following table, as queried from the r16 database by ``make handoff``.
+following table, as queried from the r16 database by ``make handoff``. The
+west row was read from the floorplan of r21, which moved those pins.
 
 ====== ===== ================= ===================== ===================================================
 Edge   Pins  Layers            Span (um)             Ports
 ====== ===== ================= ===================== ===================================================
-West   1,027 631 M4, 396 M6    y 5.868 to 215.196    ``act_*``
+West   1,027 631 M4, 396 M6    y 5.052 to 243.948    ``act_*``
 North  142   M5                x 190.188 to 203.724  ``wfill_*``
 East   1,294 647 M4, 647 M6    y 4.140 to 292.304    ``fp4_*``, ``side_*``, ``row_*``
 South  116   M5                x 4.332 to 413.100    ``reg_*``, ``scan_*``, ``clk``, ``rst_n``, ``test_mode``
 ====== ===== ================= ===================== ===================================================
 
-``act_data[128p+j]`` stands level with the pin of column 0 that takes it, so
-the west pins follow the partitions' own pin heights, and ``act_valid``,
-``act_first`` and ``act_ready`` stand together at y = 79.980 to 80.364 um.
+``act_data[128p+j]`` keeps the order and layer of the column-0 pin that
+takes it, with the heights of each row's 512 pins spread to 1.5 times their
+range from 1 um above the row's foot, because each pin feeds a west station
+flop in the strip beside the row. ``act_valid``, ``act_first`` and
+``act_ready`` stand together at y = 148.044 to 148.428 um, at the west end
+of the middle channel.
 The north pins are centred on the channel between columns 1 and 2, in the
 order ``wfill_valid``, ``wfill_ready``, ``wfill_addr[0]`` to ``[11]`` and
 ``wfill_data[0]`` to ``[127]``. On the south edge the chains of column c

@@ -1,0 +1,108 @@
+=====================================================
+r21: west station at the top
+=====================================================
+
+The top of r20 missed setup by 48.7 ps at global route on one path: the
+west port's 355 ps input budget and about 210 ps of framing logic and wire
+reached ``act_in_valid`` of ``u_part_0`` and ``u_part_4`` 565 ps after the
+mean clock, against the partition's input budget of 460 ps. The same ports
+were 1,119 of the port budget misses of r16 (``act_in_data``, 703.3 ps
+against 460). r21 adds a register stage in the top, the west station, so
+that the port's budget ends at a top flop and column 0 receives its beat
+from a register like every other column. All top runs of this record used
+CPUs 0 to 11 and 12 threads, on the partition views of r20
+(``build/part/views``, the threshold ECO of commit 979a709). Setup is at
+SS and hold at FF, in ps, from the flow's reports with estimated
+parasitics.
+
+
+1. RTL and cycle table
+======================
+
+``tkr_west`` registers every taken or padded beat in 1,024 data flops and
+a valid flop (commits 36f40b1 and 15fa069). Every edge after the west port
+moves by one, as the following table gives.
+
+=============================== ========= ========= =======
+Figure                          r20       r21       Limit
+=============================== ========= ========= =======
+FP4 latency (cycles)            41        42        44
+Last row group (cycles)         49        50        52
+=============================== ========= ========= =======
+
+The bench passes with both figures (``signoff run signoff/tkr_top.toml
+--only lock,design,bench,coverage,mutants``, 5 checks passed), and the
+model's tests and case folders follow the new first gather edge (28). A
+first version gated each half of the data with a clock gate whose enable
+was the framing logic's beat-taken signal. The tree's repair stopped at
+-83.1 ps on ``u_west.g_station[0].u_station_gate.u_icg_c10/ENA``, because
+the enable comes from ``act_valid`` and a gate's clock arrives before the
+registers'. The gates were removed and the data flops load every cycle.
+The review of the change (design review, case C3) found no failing case.
+
+
+2. Placement of the station
+===========================
+
+The top column keeps the width that gives the specified die (50.688 um),
+and the floorplan now stops if the top's cells would fill it beyond 55%.
+It was seen to stop on a copy of the floorplan with the limit at 0.45
+("the top's cells need 0.50 of the 50.688 um column, above 0.45"). The
+station is counted apart because it stands in the west strip (298.6 um2
+before scan). Without that, the column would have grown to 51.072 um and
+the die to 435.072 um.
+
+The strip beside the partitions is 7.8 um of rows. Four placements were
+tried, and the following table gives them.
+
+=== =============================== ============ ============== ======================================
+Run act_data pins, cluster box      Placed setup Tree           Global route
+=== =============================== ============ ============== ======================================
+a   level with partition pins,      +36.0        legalization   not reached
+    cluster box 60 to 100 um                     failed on 213
+                                                 cells
+b   over the whole row, cluster     +54.9        setup +20.5,   3,237 edges over after 25 extra
+    box 60 to 100 um                             hold +8.6      iterations, stopped
+c   1.5 times their range, cluster  +92.4        setup +8.2,    first route clean after 11 extra
+    box in the middle channel                    hold -42.7     iterations
+=== =============================== ============ ============== ======================================
+
+In (a) the strip beside each row's lowest 66 um held the port buffers,
+the station flops, the column-0 partitions' 1,944 tie cells and, after the
+tree, the hold buffers. The bin beside the cluster's region reached 97%
+before the tree. In (b) the station's wires back down to the partition
+pins ran round the cluster's 40 um region, which took the strip's whole
+width, and the cells excluded from it piled at its edges (73% and 77%).
+(c) is the flow as committed (d3ea890). Its strip is 42 to 50% full before
+the tree, and the cluster's 23 registers (8.4 um2) stand in a 9 um box at
+the west end of the middle channel.
+
+In (c) the tree left 3 registers of ``u_merge`` (``sel_count[20]``,
+``take_q[4]``, ``take_q[0]``) 70 to 110 ps late behind a long-wire buffer
+(``max_length17275``) on their leaf net. The registers spread 130.3 ps at
+SS, but 17.6 ps from the 5th to the 95th percentile
+(``flow/common/clock_spread.tcl`` on ``4_cts``). The hold miss of -42.7 ps
+is the scan input of ``sel_count[20]``. The tree added 4,757 hold buffers
+(r20: 2,939).
+
+
+3. Global route
+===============
+
+The flow's repair after the first route ends with an incremental route of
+the changed nets. After 284 hold buffers it stopped with GRT-0232. The top
+now repairs in its own step (``flow/tkr_top/grt_repair.tcl``) and routes
+every net again. That route ended with 111 edges over at the west end of
+the north pins (x = 189.2 to 191.5 um, y = 291.3 to 303.2 um, 77 on M6),
+the place where r19's incremental route had stopped. A region adjustment
+of 0 there made the first route fail (GRT-0113, capacity underflow, then
+174 edges over after 30 iterations), and was dropped. The full route may
+now end congested and leaves the rest to the detailed router.
+
+
+4. Not run
+==========
+
+The detailed route, final stage, ECO and sign-off of the r21 top had not
+run when this record was written. Flat timing, skew across the levels and
+the port budgets were not run on the r21 pair.

@@ -21,11 +21,13 @@ slew ECO put one repeater on each of the two nets whose far loads were
 over the 250 ps slew limit. The top of r16 passes every
 check of structure, function, equivalence, LVS, DRC and routing, and misses
 setup by 41.5 ps, hold by 21.5 ps, the clock slew and slew limits and its
-share of the static drop. The top on the r20 partition has its registers
-balanced to the partition's registers with no planned lateness, and misses
-setup by 48.7 ps at global route on the west port path into the partitions'
-slot gates, which the 60 ps of planned lateness of r19 had covered; it had
-not finished routing when this was written. What is open is listed in
+share of the static drop. The top of r20 missed setup by 48.7 ps at global
+route on the west port path, where the port's 355 ps input budget and the
+framing logic reached column 0 after the partition's 460 ps input budget.
+r21 adds the west station, a register stage in the top before column 0
+(FP4 latency 42, last row group 50). Its top has reached global route on
+the r20 partition views, with no routed database or sign-off yet (run
+record r21_west_station). What is open is listed in
 `signoff/pending`; each run is described in `runs/`.
 
 ## Targets and results
@@ -37,8 +39,8 @@ from.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 64 channels a cycle | 64 | bench, RTL with the bitonic sorter, r15, c3114c7 |
-| First FP4 beat and side tile | fixed, at most 44 cycles | 41 for every token | bench, r15, c3114c7 |
-| Last gathered row | at most 52 cycles | 49 (all rows in one bank) | bench test=cases, r04, a9f7cd8 |
+| First FP4 beat and side tile | fixed, at most 44 cycles | 42 for every token | bench, r21, 15fa069 |
+| Last gathered row | at most 52 cycles | 50 (all rows in one bank) | bench, r21, 15fa069 |
 | Coverage, lines and branches | 90% at each level | 100% and 100% at both levels | r15, c3114c7 |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels | r16 sign-off (top); `make ci-function` with the bitonic sorter (both levels), 441e6d8 |
 | Setup, top (SS) | WNS >= 0 | -41.5 ps, 103 endpoints | r16 sign-off, 6e778c6 |
@@ -61,13 +63,14 @@ from.
 
 Closed in the design and shown by a run: the netlist integrity of the top
 (no clock pin without a driver, r16), the frozen outline, eight R0 copies
-on the 192 nm grid with every partition pin routed (design review R4), and
-the bitonic partial sorter of the requirements (design review D1, r15).
+on the 192 nm grid with every partition pin routed (design review R4), the
+bitonic partial sorter of the requirements (design review D1, r15), and the
+partition's sign-off (r21).
 
-Open: the top's setup on the west port path (the port's 355 ps and the
-top's beat-valid logic against the partition's 460 ps input budget, which
-needs a register stage or a new budget split), hold and slew at the top,
-clock slew and skew across the hierarchy
+Open: the west port path, now ended at the west station, which has not been
+routed or timed flat, hold and slew at the top, three registers of the
+merge 70 to 110 ps late behind a long-wire buffer on their clock leaf in
+r21's tree, clock slew and skew across the hierarchy
 (the clock budget of the specification, section 6.1), the top's share of
 the static drop (a new grid is in the flow but not yet signed off), the
 north channel at 74% of its tracks against 60% (R7), and a signed-off top

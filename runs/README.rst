@@ -52,7 +52,8 @@ r20     ``tkr_part`` threshold ECO, views,      +7.7     0          +1.9    0   
 r20     ``tkr_top``  balanced to the partition, -48.7    -293.0     +11.1   0         n/a   6,191         r20_clock_balance
                      global route
 r21     ``tkr_part`` slew ECO, views, sign-off  +7.7     0          +1.9    0         0     3,614         r21_part_slew
-r21     ``tkr_top``  west station, clock tree  +8.2     0          -42.7   n/a       n/a   6,954         r21_west_station
+r21     ``tkr_top``  west station, global      -8.7     -8.7       +12.8   45        n/a   7,040         r21_west_station
+                     route
 ======= ============ ========================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a
@@ -75,5 +76,5 @@ sign-off's on the routed partition before its ECO. Those of r19 are the flow's
 final report on the routed partition before its ECO, extracted (sign-off
 read -11.3 ps and hold met), and the top's flow figures at global route.
 Those of r21 are sign-off's on the partition after its slew ECO, and the
-top's flow figures after its tree (the hold miss is one scan input behind a
-late clock leaf).
+top's flow figures at global route, whose overflow the detailed router
+takes.

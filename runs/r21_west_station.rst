@@ -89,15 +89,44 @@ is the scan input of ``sel_count[20]``. The tree added 4,757 hold buffers
 3. Global route
 ===============
 
-The flow's repair after the first route ends with an incremental route of
-the changed nets. After 284 hold buffers it stopped with GRT-0232. The top
-now repairs in its own step (``flow/tkr_top/grt_repair.tcl``) and routes
-every net again. That route ended with 111 edges over at the west end of
-the north pins (x = 189.2 to 191.5 um, y = 291.3 to 303.2 um, 77 on M6),
-the place where r19's incremental route had stopped. A region adjustment
-of 0 there made the first route fail (GRT-0113, capacity underflow, then
-174 edges over after 30 iterations), and was dropped. The full route may
-now end congested and leaves the rest to the detailed router.
+The first route of (c) was clean after 11 extra iterations. The flow's
+repair after it ends with an incremental route of the changed nets, and
+after 284 hold buffers that route stopped with GRT-0232. Two other ways
+were tried, as the following table gives.
+
+=================================== ============== ==========================================
+Repair and route                    Edges over     Result
+=================================== ============== ==========================================
+flow's repair, incremental route    stopped        GRT-0232 after 296 hold buffers
+repair, full route of every net     111            setup -250.6 ps on u_part_4/rd_valid[0]
+                                                   (511 ps of wire after a detour), hold -0.6
+region adjustment 0 at the north    174 (first     GRT-0113 (capacity underflow), stopped
+pins, before the first route        route)
+=================================== ============== ==========================================
+
+Every overflow lay at the west end of the north pins (x = 189.2 to
+191.5 um, y = 291.3 to 303.2 um, 77 of the 111 edges on M6), where r19's
+incremental route had stopped too. The top now repairs in its own step
+(``flow/tkr_top/grt_repair.tcl``), routes the changed nets once after both
+repairs, and lets that route end congested there for the detailed router.
+That route (commit of this record) left 45 edges over on 31 cells of the
+grid, all within x = 180 to 200 um and y = 290 to 304 um. The flow's
+report at global route read as follows.
+
+=============================== ============ ============
+Figure                          r20          r21
+=============================== ============ ============
+Setup WNS, TNS at SS            -48.7, -293  -8.7, -8.7
+Hold WNS at FF                  +11.1        +12.8
+Register spread at SS           64.6         137.5
+Cells                           44,731       52,464
+Cell area (um2)                 6,191        7,040
+=============================== ============ ============
+
+The one setup miss ends at ``u_merge.take_q[4]``, from ``u_regs.topk[1]``.
+The spread is the three late ``u_merge`` registers of section 2. The
+partitions' clock pins arrive at 388.2 to 408.4 ps. The detailed route
+started at 22:22 on the same 12 threads.
 
 
 4. Not run

@@ -73,7 +73,9 @@ tree, the hold buffers. The bin beside the cluster's region reached 97%
 before the tree. In (b) the station's wires back down to the partition
 pins ran round the cluster's 40 um region, which took the strip's whole
 width, and the cells excluded from it piled at its edges (73% and 77%).
-(c) is the flow as committed (d3ea890). Its strip is 42 to 50% full before
+(c) is the flow as committed (d3ea890), and its placement is pictured in
+``doc/img/tkr_top_place.png`` (the station's cells along the west edge
+beside each row). Its strip is 42 to 50% full before
 the tree, and the cluster's 23 registers (8.4 um2) stand in a 9 um box at
 the west end of the middle channel.
 

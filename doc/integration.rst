@@ -205,9 +205,9 @@ chains are given in the following table.
 =========== =========================================== ======================== ========== ========= ===
 Chain       Ports                                       Level                    Flops      Inverting Run
 =========== =========================================== ======================== ========== ========= ===
-2p and 2p+1 ``scan_in[2p+1:2p]``, ``scan_out[2p+1:2p]`` ``u_part_p``, p = 0 to 7 2,053 each yes       r12
-16          ``scan_in[16]``, ``scan_out[16]``           top                      3,671      yes       r16
-17          ``scan_in[17]``, ``scan_out[17]``           top                      3,670      no        r16
+2p and 2p+1 ``scan_in[2p+1:2p]``, ``scan_out[2p+1:2p]`` ``u_part_p``, p = 0 to 7 2,033 each yes       r20
+16          ``scan_in[16]``, ``scan_out[16]``           top                      4,183      yes       r21
+17          ``scan_in[17]``, ``scan_out[17]``           top                      4,183      yes       r21
 =========== =========================================== ======================== ========== ========= ===
 
 Each flop is an ``SDFHx1`` with only an inverted output and no chain holds an
@@ -215,10 +215,10 @@ inverter, so a chain with an odd number of flops inverts from ``scan_in`` to
 ``scan_out``. The flow stitches each chain by location after global
 placement, and writes the order of its flops from ``scan_in`` to
 ``scan_out`` to ``scan_chains.txt`` in the results folder of each level.
-The top of r16 was built from synthesis, so its chains were stitched anew.
-The longest chain shifts in 18.4 us at 5 ns. The scan shift simulation
-passed through all 18 chains on the routed netlists of r11 and r12, and
-has not been run on r16.
+The top's chains of r21 hold the west station's 1,024 flops as well. The
+longest chain shifts in 20.9 us at 5 ns. The scan shift simulation passed
+through all 18 chains on the routed netlists of r11 and r12, and has not
+been run on r16 or later netlists.
 
 
 6 Timing budgets and loads

@@ -85,7 +85,12 @@ In (c) the tree left 3 registers of ``u_merge`` (``sel_count[20]``,
 SS, but 17.6 ps from the 5th to the 95th percentile
 (``flow/common/clock_spread.tcl`` on ``4_cts``). The hold miss of -42.7 ps
 is the scan input of ``sel_count[20]``. The tree added 4,757 hold buffers
-(r20: 2,939).
+(r20: 2,939). The three registers stand in the centre column channel at
+y = 156.6, 245.7 and 285.9 um. ``clock_repair.tcl`` put its delay chain
+for their group (``clk_group_232``) at one point, (199.5, 143.1) um, and
+the long net from it to the three registers then got a long-wire buffer.
+A group whose registers lie far apart needs a chain beside each of them,
+which is not yet written.
 
 
 3. Global route

@@ -27,7 +27,8 @@ framing logic reached column 0 after the partition's 460 ps input budget.
 r21 adds the west station, a register stage in the top before column 0
 (FP4 latency 42, last row group 50). Its top has reached global route on
 the r20 partition views, with no routed database or sign-off yet (run
-record r21_west_station). What is open is listed in
+record r21_west_station). `.ci/run` passed from a fresh clone of bc3084e
+with an empty HOME (40 min 16 s on 3 CPUs). What is open is listed in
 `signoff/pending`; each run is described in `runs/`.
 
 ## Targets and results
@@ -117,7 +118,7 @@ so a fresh checkout rebuilds only what changed.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the partition flow through global placement with its checks; `signoff run --early` at both levels; the top through placement on a stand-in view with the floorplan check and its bad inputs; the four-state simulation; every own check on its bad inputs |
-| `make part-views` | `tkr_part` to GDS with its threshold-voltage ECO and its views in `build/part/views` (Liberty, LEF, netlist, SPEF, GDS and the register insertion of each corner); with `PART_ECO=0` the views of the routed database before the ECO |
+| `make part-views` | `tkr_part` to GDS with its threshold-voltage and slew ECOs and its views in `build/part/views` (Liberty, LEF, netlist, SPEF, GDS and the register insertion of each corner); with `PART_ECO=0` the views of the routed database before the ECOs |
 | `make top-eco` | `tkr_top` to GDS on the partition views, with its threshold-voltage ECO on the routed database (12 threads, `TOP_CORES`) |
 | `make top-final-views` | the routed `tkr_top` before its ECO, with the GDS of the partition views in `TOP_ECO_VIEWS` merged in (`build/top/results/asap7/tkr_top/base_views`) |
 | `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |

@@ -89,8 +89,16 @@ is the scan input of ``sel_count[20]``. The tree added 4,757 hold buffers
 y = 156.6, 245.7 and 285.9 um. ``clock_repair.tcl`` put its delay chain
 for their group (``clk_group_232``) at one point, (199.5, 143.1) um, and
 the long net from it to the three registers then got a long-wire buffer.
-A group whose registers lie far apart needs a chain beside each of them,
-which is not yet written.
+``clock_repair.tcl`` now moves every free register more than 20 ps after
+the mean, once the groups are balanced, to the nearest free leaf whose
+registers arrive within 20 ps of it, and removes buffers left with no load.
+On a copy of r21's placement, run through the tree stage alone on 3
+threads, it moved 7 registers (the three above 25 to 69 um, and four of
+``u_merge`` 23 to 24 ps late), removed ``max_length17275`` and one delay
+buffer, and the registers spread 41.6 ps at SS (p5 to p95 17.6 ps), where
+r21's tree had 130.3 ps. The r21 database below was built before this
+change (commit 70d8893), so its detailed route still has the late
+registers.
 
 
 3. Global route

@@ -64,6 +64,7 @@ proc group_mean {pins} {
 }
 
 set block [ord::get_db_block]
+
 set groups {}
 dict for {pin time} [dict get [clock_figures slow] registers] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -217,6 +218,77 @@ estimate_parasitics -placement
 set figures [clock_figures slow]
 puts [format "clock_repair.tcl: %d groups delayed by %d buffers, registers %.1f to %.1f ps, mean %.1f ps (slow)" \
     $group_count $group_buffers [dict get $figures earliest] [dict get $figures latest] [dict get $figures mean]]
+
+# ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+# The tree builder can leave a few free registers far from the rest of their
+# leaf. In r21 three merge registers 130 um apart in the centre column
+# channel shared one leaf and, after a long-wire buffer, came 70 to 110 ps
+# after the mean. Once the groups are balanced, each free register more
+# than far_sink_limit after the mean moves to the nearest free leaf net
+# whose registers arrive within far_sink_limit of the mean, and a buffer
+# left with no load is removed.
+set far_sink_limit 20.0
+set figures [clock_figures slow]
+set register_times [dict get $figures registers]
+set register_mean [dict get $figures mean]
+set leaf_nets {}
+dict for {pin time} $register_times {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[gate_above $net] ne "" || abs($time - $register_mean) > $far_sink_limit} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaf_nets [$net getName] [[$iterm getInst] getLocation]
+        }
+    }
+}
+set far_moved 0
+dict for {pin time} $register_times {
+    if {$time - $register_mean <= $far_sink_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set old_net [$iterm getNet]
+    if {[gate_above $old_net] ne ""} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set nearest_distance 0
+    dict for {name location} $leaf_nets {
+        if {$name eq [$old_net getName]} continue
+        lassign $location lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $name
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "clock_repair.tcl: no free leaf net near [get_full_name $pin]"
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $nearest]
+    incr far_moved
+    puts [format "clock_repair.tcl: %s moved from %s to %s (%.1f um), %.1f ps after the mean" \
+        [get_full_name $pin] [$old_net getName] $nearest [ord::dbu_to_microns $nearest_distance] \
+        [expr {$time - $register_mean}]]
+
+    # Buffers left driving nothing
+    set net $old_net
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [lindex [$net getITerms] 0]
+        if {![$driver isOutputSignal]} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set input [$inst findITerm A]
+        set net_above [$input getNet]
+        puts "clock_repair.tcl: [$inst getName] removed, its net [$net getName] has no load"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $net_above
+    }
+}
+if {$far_moved} {
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Partition clock pins

@@ -70,8 +70,9 @@ partition's sign-off (r21).
 
 Open: the west port path, now ended at the west station, which has not been
 routed or timed flat, hold and slew at the top, three registers of the
-merge 70 to 110 ps late behind a long-wire buffer on their clock leaf in
-r21's tree, clock slew and skew across the hierarchy
+merge 70 to 110 ps late on a long clock leaf in r21's routed database (the
+tree step now moves such registers to a near leaf, 41.6 ps of spread in a
+trial of the tree stage), clock slew and skew across the hierarchy
 (the clock budget of the specification, section 6.1), the top's share of
 the static drop (a new grid is in the flow but not yet signed off), the
 north channel at 74% of its tracks against 60% (R7), and a signed-off top

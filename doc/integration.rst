@@ -217,8 +217,9 @@ placement, and writes the order of its flops from ``scan_in`` to
 ``scan_out`` to ``scan_chains.txt`` in the results folder of each level.
 The top's chains of r21 hold the west station's 1,024 flops as well. The
 longest chain shifts in 20.9 us at 5 ns. The scan shift simulation passed
-through all 18 chains on the routed netlists of r11 and r12, and has not
-been run on r16 or later netlists.
+through all 18 chains on the partition netlist of r21 (after its ECOs) with
+the top's netlist of r21 at global route (``make check-scan-shift``, 341 s),
+and before that on the routed netlists of r11 and r12.
 
 
 6 Timing budgets and loads

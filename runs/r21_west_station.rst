@@ -144,7 +144,17 @@ partitions' clock pins arrive at 388.2 to 408.4 ps. The detailed route
 started at 22:22 on the same 12 threads.
 
 
-4. Not run
+4. Scan shift
+=============
+
+``make check-scan-shift`` passed on the partition netlist after both of
+its ECOs (``build/part/views_r21/tkr_part.v``) and on the top's netlist
+written from the global-route database, with 2,033 flops on each partition
+chain and 4,183 on each of the top's chains 16 and 17 (both inverting):
+"PASS part, 2 chains, 61 s" and "PASS top, 18 chains, 341 s".
+
+
+5. Not run
 ==========
 
 The detailed route, final stage, ECO and sign-off of the r21 top had not

@@ -154,9 +154,27 @@ chain and 4,183 on each of the top's chains 16 and 17 (both inverting):
 "PASS part, 2 chains, 61 s" and "PASS top, 18 chains, 341 s".
 
 
-5. Not run
+5. Detailed route
+=================
+
+The detailed route (12 threads, started 22:22) went through its passes as
+the following table gives, against r20's on the same threads. The count is
+the router's violation count at the end of each pass.
+
+======= ======= ======= ======= ======= ======= ======= ======= =======
+Pass    0       1       2       3       4       5       6       7 and 8
+======= ======= ======= ======= ======= ======= ======= ======= =======
+r20     21,446  5,092   4,327   234     64      n/a     n/a     n/a
+r21     21,288  5,048   4,025   256     56      20      17      16, 16
+======= ======= ======= ======= ======= ======= ======= ======= =======
+
+It was still running when this was written, at up to 22.2 GB. The last
+markers were not yet read.
+
+
+6. Not run
 ==========
 
-The detailed route, final stage, ECO and sign-off of the r21 top had not
-run when this record was written. Flat timing, skew across the levels and
+The end of the detailed route, the final stage, ECO and sign-off of the
+r21 top had not run when this record was written. Flat timing, skew across the levels and
 the port budgets were not run on the r21 pair.

@@ -52,8 +52,8 @@ r20     ``tkr_part`` threshold ECO, views,      +7.7     0          +1.9    0   
 r20     ``tkr_top``  balanced to the partition, -48.7    -293.0     +11.1   0         n/a   6,191         r20_clock_balance
                      global route
 r21     ``tkr_part`` slew ECO, views, sign-off  +7.7     0          +1.9    0         0     3,614         r21_part_slew
-r21     ``tkr_top``  west station, global      -8.7     -8.7       +12.8   45        n/a   7,040         r21_west_station
-                     route
+r21     ``tkr_top``  west station, routed,     -19.3    -56.3      -27.4   0         n/a   7,040         r21_west_station
+                     extracted
 ======= ============ ========================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a
@@ -76,5 +76,4 @@ sign-off's on the routed partition before its ECO. Those of r19 are the flow's
 final report on the routed partition before its ECO, extracted (sign-off
 read -11.3 ps and hold met), and the top's flow figures at global route.
 Those of r21 are sign-off's on the partition after its slew ECO, and the
-top's flow figures at global route, whose overflow the detailed router
-takes.
+top's flow figures on the routed, extracted database before its ECO.

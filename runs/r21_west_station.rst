@@ -154,27 +154,50 @@ chain and 4,183 on each of the top's chains 16 and 17 (both inverting):
 "PASS part, 2 chains, 61 s" and "PASS top, 18 chains, 341 s".
 
 
-5. Detailed route
-=================
+5. Detailed route and final stage
+=================================
 
-The detailed route (12 threads, started 22:22) went through its passes as
-the following table gives, against r20's on the same threads. The count is
-the router's violation count at the end of each pass.
+The detailed route (12 threads, started 22:22) ended clean after its
+eleventh pass, in 1 h 38 min at up to 24.6 GB, and ``route_fix.tcl`` found
+no marker to take up. Its passes are given in the following table against
+r20's on the same threads, as the router's violation count at the end of
+each pass.
 
-======= ======= ======= ======= ======= ======= ======= ======= =======
-Pass    0       1       2       3       4       5       6       7 and 8
-======= ======= ======= ======= ======= ======= ======= ======= =======
-r20     21,446  5,092   4,327   234     64      n/a     n/a     n/a
-r21     21,288  5,048   4,025   256     56      20      17      16, 16
-======= ======= ======= ======= ======= ======= ======= ======= =======
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Pass    0       1       2       3       4       5       6       7       8       9       10
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+r20     21,446  5,092   4,327   234     64      n/a     n/a     n/a     n/a     n/a     n/a
+r21     21,288  5,048   4,025   256     56      20      17      16      16      11      0
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-It was still running when this was written, at up to 22.2 GB. The last
-markers were not yet read.
+The 45 edges that global route had left over at the west end of the north
+pins were taken by the detailed router. The flow's final report, with the
+extracted parasitics of each corner, read as follows.
+
+=============================== ============================================
+Figure                          r21 routed, extracted, before the ECO
+=============================== ============================================
+Setup WNS, TNS at SS            -19.3, -56.3 ps (5 endpoints)
+Hold WNS, TNS at FF             -27.4, -132.6 ps
+Register spread at SS, FF       106.7, 91.9 ps
+Partition clock pins at SS      340.9 to 371.9 ps
+Cells, cell area                52,464, 7,040 um2
+=============================== ============================================
+
+Every setup miss runs from ``u_part_3``'s candidate outputs to clock gate
+enables of the merge's list rows (``u_merge.g_row[14].u_row_gate.u_icg``,
+-19.3 ps), the class of r16's worst path. The hold misses end at the reset
+block and the register stations (``u_reset.top_rst_n[2]`` from
+``u_reset.u_sync.q``, -27.4 ps; ``beats_station[5]`` from
+``u_regs.length[11]``, -17.1 ps), which the threshold ECO does not repair.
+The west port paths no longer appear among the misses. The threshold ECO
+on the partition views of r21 (``TOP_ECO_VIEWS=build/part/views_r21``)
+was running when this was written.
 
 
 6. Not run
 ==========
 
-The end of the detailed route, the final stage, ECO and sign-off of the
-r21 top had not run when this record was written. Flat timing, skew across the levels and
-the port budgets were not run on the r21 pair.
+The top's ECO result and its sign-off, flat timing, skew across the
+levels and the port budgets on the r21 pair were not run when this record
+was written.

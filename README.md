@@ -25,9 +25,11 @@ share of the static drop. The top of r20 missed setup by 48.7 ps at global
 route on the west port path, where the port's 355 ps input budget and the
 framing logic reached column 0 after the partition's 460 ps input budget.
 r21 adds the west station, a register stage in the top before column 0
-(FP4 latency 42, last row group 50). Its top has reached global route on
-the r20 partition views, with no routed database or sign-off yet (run
-record r21_west_station). `.ci/run` passed from a fresh clone of bc3084e
+(FP4 latency 42, last row group 50). Its top, on the r20 partition views,
+routed clean in 1 h 38 min and misses setup by 19.3 ps (merge row gate
+enables from `u_part_3`) and hold by 27.4 ps at FF (reset and register
+stations) before its ECO, with no sign-off yet (run record
+r21_west_station). `.ci/run` passed from a fresh clone of bc3084e
 with an empty HOME (40 min 16 s on 3 CPUs). What is open is listed in
 `signoff/pending`; each run is described in `runs/`.
 

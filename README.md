@@ -11,8 +11,9 @@ top `tkr_top`.
 
 <img src="doc/img/tkr_top_route.png" width="320" alt="tkr_top routed">
 
-`tkr_top` routed (run r16): eight copies of `tkr_part` in two rows, the
-channels between them and the top's own column on the east side.
+`tkr_top` routed (run r21): eight copies of `tkr_part` in two rows, the
+channels between them, the west strip with the west station and the top's
+own column on the east side.
 
 **The design is not signed off.** The partition of the present RTL (r21)
 says PASS at sign-off. Its threshold-voltage ECO, which moves no cell and

@@ -192,12 +192,50 @@ block and the register stations (``u_reset.top_rst_n[2]`` from
 ``u_regs.length[11]``, -17.1 ps), which the threshold ECO does not repair.
 The west port paths no longer appear among the misses. The threshold ECO
 on the partition views of r21 (``TOP_ECO_VIEWS=build/part/views_r21``)
-was running when this was written.
+ran next.
 
 
-6. Not run
+6. ECO and sign-off
+===================
+
+The threshold ECO on the partition views of r21 (``make top-eco
+TOP_ECO_VIEWS=build/part/views_r21``) swapped 57 cells and took none back.
+It read setup -19.3 to -1.8 ps, hold -27.4 ps unchanged (it repairs no
+hold), and slew misses 46 to 18. ``signoff run`` then judged the ECO'd top
+with every check but drc, bench, coverage, mutants and gatesim, 15 cores,
+in 13 min 34 s (``build/signoff/tkr_top_r21``). The following table gives
+its verdicts.
+
+=============== ======== ===========================================================
+Check           Verdict  Figure
+=============== ======== ===========================================================
+slack           OPEN     setup -1.8 ps at SS (1 endpoint, ``u_part_3/cand_out_valid[0]``
+                         to ``u_merge.g_row[7].u_row_gate.u_icg/ENA``); hold -27.4 ps at
+                         FF (34 endpoints, ``u_reset.top_rst_n[2]``), -17.1 ps in shift
+                         (33, ``beats_station[5]``)
+electrical      OPEN     18 pins over 320 ps at SS, worst ``u_xbar.bank_q[60]/D`` 430.9 ps
+clocks          OPEN     clock pin slew 141.2 ps at TT on 120 of 8,368 pins
+ir              OPEN     VDD 1.70%, VSS 2.21% against 2% (r16: 3.07% and 3.09%)
+lvs, levels     see text
+routing, equiv, PASS
+structure, rtl,
+crossings, grid,
+power, sdc,
+constrained,
+exceptions
+=============== ======== ===========================================================
+
+Power read 411.2 mW. ``make check-ir`` on the two r21 sign-off reports
+summed 2.62% against 3% (partition 0.41%, top 2.21%) and passes. The first
+run compared the partition against the r20 views (``build/part/views``),
+so lvs found the partition cell drawn differently from its library and
+levels read the stale r20 partition run. Both ran again with
+``-D part_views=build/part/views_r21``.
+
+
+7. Not run
 ==========
 
-The top's ECO result and its sign-off, flat timing, skew across the
-levels and the port budgets on the r21 pair were not run when this record
-was written.
+drc, bench, coverage, mutants and gatesim at the top on r21 (the bench,
+coverage and mutants passed on the RTL), flat timing, skew across the
+levels and the port budgets on the r21 pair, ``make handoff``.

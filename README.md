@@ -27,10 +27,11 @@ route on the west port path, where the port's 355 ps input budget and the
 framing logic reached column 0 after the partition's 460 ps input budget.
 r21 adds the west station, a register stage in the top before column 0
 (FP4 latency 42, last row group 50). Its top, on the r20 partition views,
-routed clean in 1 h 38 min and misses setup by 19.3 ps (merge row gate
-enables from `u_part_3`) and hold by 27.4 ps at FF (reset and register
-stations) before its ECO, with no sign-off yet (run record
-r21_west_station). `.ci/run` passed from a fresh clone of bc3084e
+routed clean in 1 h 38 min. After its threshold ECO, sign-off (without
+drc) finds setup 1.8 ps short on one merge row gate enable, hold 27.4 ps
+short at FF on the reset and register stations, 18 slew pins, the clock
+slew limit and 0.21% of drop over the top's share, while the summed drop
+passes (run record r21_west_station). `.ci/run` passed from a fresh clone of bc3084e
 with an empty HOME (40 min 16 s on 3 CPUs). What is open is listed in
 `signoff/pending`; each run is described in `runs/`.
 
@@ -47,21 +48,21 @@ from.
 | Last gathered row | at most 52 cycles | 50 (all rows in one bank) | bench, r21, 15fa069 |
 | Coverage, lines and branches | 90% at each level | 100% and 100% at both levels | r15, c3114c7 |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels | r16 sign-off (top); `make ci-function` with the bitonic sorter (both levels), 441e6d8 |
-| Setup, top (SS) | WNS >= 0 | -41.5 ps, 103 endpoints | r16 sign-off, 6e778c6 |
-| Hold, top (FF) | WNS >= 0 | -21.5 ps, 332 endpoints; shift -7.6 ps at SS | r16 sign-off, 6e778c6 |
-| Top LVS, DRC, routing | no violation | pass | r16 sign-off, 6e778c6 |
-| Top clock slew, slew | 60 ps at TT; 320 ps | 248.9 ps on 154 pins; 53 pins over, worst 391.9 ps | r16 sign-off, 6e778c6 |
+| Setup, top (SS) | WNS >= 0 | -1.8 ps, 1 endpoint, after the threshold ECO | r21 sign-off without drc, 03c3241 |
+| Hold, top (FF) | WNS >= 0 | -27.4 ps, 34 endpoints; shift -17.1 ps, 33 | r21 sign-off without drc, 03c3241 |
+| Top LVS, DRC, routing | no violation | pass (r16); routing passes on r21, DRC not run on r21 | r16 sign-off, 6e778c6; r21 sign-off |
+| Top clock slew, slew | 60 ps at TT; 320 ps | 141.2 ps on 120 pins; 18 pins over, worst 430.9 ps | r21 sign-off without drc, 03c3241 |
 | Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r21 sign-off, bab013d |
 | Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r21 sign-off, bab013d |
 | Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | none over, worst 249.9 ps at SS; 36.0 ps; 26.3 ps | r21 sign-off, bab013d |
 | Setup and hold, flat | met | func setup -56.9 ps at SS (231 endpoints), hold -33.2 ps at FF (450) | r16 top with r12 partition, extracted, 671e1a9 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
 | Clock skew across the hierarchy | at most 100 ps | 248.5 ps at SS, mean arrivals spread 173.1 ps | r16 top with r12 partition, extracted, 671e1a9 |
-| Static IR drop | 3% summed; top 2% | top 3.07% (VDD), 3.09% (VSS); partition 0.41% | r16 and r21 sign-off; the new top grid reads 1.52% and 1.55% in a psm probe (r18 record) |
+| Static IR drop | 3% summed; top 2% | summed 2.62% (`make check-ir`); top 1.70% (VDD), 2.21% (VSS); partition 0.41% | r21 sign-off at both levels |
 | SLVT share | at most 28% a level | 6.1% top (r16), 12.3% partition (r21) | r16 and r21 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
 | Partition cells | about 22,000 | 17,718 synthesized, 26,906 routed | r21 |
-| Top cells | about 17,000 | 47,148 routed | r16 |
+| Top cells | about 17,000 | 52,464 routed | r21 |
 
 ## Closed and open
 

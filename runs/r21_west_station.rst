@@ -216,7 +216,7 @@ slack           OPEN     setup -1.8 ps at SS (1 endpoint, ``u_part_3/cand_out_va
 electrical      OPEN     18 pins over 320 ps at SS, worst ``u_xbar.bank_q[60]/D`` 430.9 ps
 clocks          OPEN     clock pin slew 141.2 ps at TT on 120 of 8,368 pins
 ir              OPEN     VDD 1.70%, VSS 2.21% against 2% (r16: 3.07% and 3.09%)
-lvs, levels     see text
+lvs, levels     PASS     with ``-D part_views=build/part/views_r21``, see text
 routing, equiv, PASS
 structure, rtl,
 crossings, grid,
@@ -230,7 +230,10 @@ summed 2.62% against 3% (partition 0.41%, top 2.21%) and passes. The first
 run compared the partition against the r20 views (``build/part/views``),
 so lvs found the partition cell drawn differently from its library and
 levels read the stale r20 partition run. Both ran again with
-``-D part_views=build/part/views_r21``.
+``-D part_views=build/part/views_r21`` (``build/signoff/tkr_top_r21_lvs``,
+6 min 50 s): lvs passes with every wire of the GDS traced to the cells'
+pins, and levels finds the partition's own PASS on the same GDS, so the
+pending row tkr_top:levels is removed.
 
 
 7. Not run

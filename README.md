@@ -50,7 +50,7 @@ from.
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels | r16 sign-off (top); `make ci-function` with the bitonic sorter (both levels), 441e6d8 |
 | Setup, top (SS) | WNS >= 0 | -1.8 ps, 1 endpoint, after the threshold ECO | r21 sign-off without drc, 03c3241 |
 | Hold, top (FF) | WNS >= 0 | -27.4 ps, 34 endpoints; shift -17.1 ps, 33 | r21 sign-off without drc, 03c3241 |
-| Top LVS, DRC, routing | no violation | pass (r16); routing passes on r21, DRC not run on r21 | r16 sign-off, 6e778c6; r21 sign-off |
+| Top LVS, DRC, routing | no violation | LVS and routing pass on r21, DRC not run on r21 (passed on r16) | r21 sign-off, dc4d981 |
 | Top clock slew, slew | 60 ps at TT; 320 ps | 141.2 ps on 120 pins; 18 pins over, worst 430.9 ps | r21 sign-off without drc, 03c3241 |
 | Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r21 sign-off, bab013d |
 | Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r21 sign-off, bab013d |

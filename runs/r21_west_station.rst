@@ -236,9 +236,38 @@ pins, and levels finds the partition's own PASS on the same GDS, so the
 pending row tkr_top:levels is removed.
 
 
-7. Not run
+7. Flat timing and skew
+=======================
+
+``make check-flat-timing`` and ``make check-skew`` ran on the ECO'd top
+with the r21 partition's netlist and parasitics (``CHECK_PART_VIEWS=
+build/part/views_r21``), against r16 with r12 as follows.
+
+=============================== ======================= =======================
+Flat figure                     r16 with r12            r21 with r21
+=============================== ======================= =======================
+Setup, func, SS                 -56.9 ps (231)          -5.8 ps (3)
+Hold, func, FF                  -33.2 ps (450)          -27.4 ps (175)
+Hold, shift, FF                 n/a                     -17.1 ps (174)
+Setup, shift, SS                +444.1 ps               +511.1 ps
+Skew across the levels, SS      248.5 ps                146.7 ps
+Register spread, SS             173.1 ps                106.7 ps
+=============================== ======================= =======================
+
+The earliest register at SS is a west station flop
+(``u_west.beat_data[916]``, 593.0 ps) and the latest the far merge
+register ``u_merge.sel_count[20]`` (699.7 ps), which the tree step of
+commit 7d2a535 now moves. The station's flops sit about 75 ps before the
+top's mean, so the next run has to see them balanced by the group delays
+of ``clock_repair.tcl``. Among the flat hold misses is
+``u_part_4/g_act[1].data_q[5]`` (-15.1 ps), a partition input fed by the
+station.
+
+
+8. Not run
 ==========
 
 drc, bench, coverage, mutants and gatesim at the top on r21 (the bench,
-coverage and mutants passed on the RTL), flat timing, skew across the
-levels and the port budgets on the r21 pair, ``make handoff``.
+coverage and mutants passed on the RTL), the skew check's sessions that
+count clock gates, the port budgets on the r21 pair (they need ``make
+handoff``), ``make handoff`` itself and the release run.

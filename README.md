@@ -55,9 +55,9 @@ from.
 | Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r21 sign-off, bab013d |
 | Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r21 sign-off, bab013d |
 | Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | none over, worst 249.9 ps at SS; 36.0 ps; 26.3 ps | r21 sign-off, bab013d |
-| Setup and hold, flat | met | func setup -56.9 ps at SS (231 endpoints), hold -33.2 ps at FF (450) | r16 top with r12 partition, extracted, 671e1a9 |
+| Setup and hold, flat | met | func setup -5.8 ps at SS (3 endpoints), hold -27.4 ps at FF (175); shift hold -17.1 ps | r21 pair, extracted, `make check-flat-timing`, dc4d981 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
-| Clock skew across the hierarchy | at most 100 ps | 248.5 ps at SS, mean arrivals spread 173.1 ps | r16 top with r12 partition, extracted, 671e1a9 |
+| Clock skew across the hierarchy | at most 100 ps | 146.7 ps at SS, registers spread 106.7 ps | r21 pair, extracted, `make check-skew`, dc4d981 |
 | Static IR drop | 3% summed; top 2% | summed 2.62% (`make check-ir`); top 1.70% (VDD), 2.21% (VSS); partition 0.41% | r21 sign-off at both levels |
 | SLVT share | at most 28% a level | 6.1% top (r16), 12.3% partition (r21) | r16 and r21 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |

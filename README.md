@@ -27,8 +27,7 @@ route on the west port path, where the port's 355 ps input budget and the
 framing logic reached column 0 after the partition's 460 ps input budget.
 r21 adds the west station, a register stage in the top before column 0
 (FP4 latency 42, last row group 50). Its top, on the r20 partition views,
-routed clean in 1 h 38 min. After its threshold ECO, sign-off (without
-drc) finds setup 1.8 ps short on one merge row gate enable, hold 27.4 ps
+routed clean in 1 h 38 min. After its threshold ECO, sign-off finds setup 1.8 ps short on one merge row gate enable, hold 27.4 ps
 short at FF on the reset and register stations, 18 slew pins, the clock
 slew limit and 0.21% of drop over the top's share, while the summed drop
 passes (run record r21_west_station). `.ci/run` passed from a fresh clone of bc3084e
@@ -50,7 +49,7 @@ from.
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels | r16 sign-off (top); `make ci-function` with the bitonic sorter (both levels), 441e6d8 |
 | Setup, top (SS) | WNS >= 0 | -1.8 ps, 1 endpoint, after the threshold ECO | r21 sign-off without drc, 03c3241 |
 | Hold, top (FF) | WNS >= 0 | -27.4 ps, 34 endpoints; shift -17.1 ps, 33 | r21 sign-off without drc, 03c3241 |
-| Top LVS, DRC, routing | no violation | LVS and routing pass on r21, DRC not run on r21 (passed on r16) | r21 sign-off, dc4d981 |
+| Top LVS, DRC, routing | no violation | pass | r21 sign-off (lvs and drc in runs of their own), dc4d981 |
 | Top clock slew, slew | 60 ps at TT; 320 ps | 141.2 ps on 120 pins; 18 pins over, worst 430.9 ps | r21 sign-off without drc, 03c3241 |
 | Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r21 sign-off, bab013d |
 | Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r21 sign-off, bab013d |

@@ -65,6 +65,145 @@ proc group_mean {pins} {
 
 set block [ord::get_db_block]
 
+# ----------------------------------------------------------------------------
+# Long clock wires
+# ----------------------------------------------------------------------------
+# Branch nets of the tree can reach loads 80 to 160 um from their driver.
+# In r21 such nets gave 85 to 141 ps of slew at TT on 120 clock pins,
+# against the limit of 60 ps, and a trunk net of 148 um clocked a reset
+# register 135 ps after its launch at FF. Each clock net whose estimated
+# slew at SS exceeds clock_slew_target is split: its loads are cut into
+# clusters no wider than clock_cluster_span, and a cluster farther than
+# clock_reach from the driver gets a repeater clock_reach short of it. The
+# round repeats until no net is over, before the groups are balanced.
+set ::clock_slew_target  50.0
+set ::clock_cluster_span 40.0
+set ::clock_reach        50.0
+set ::clock_repeater     $::env(CLOCK_REPEATER_CELL)
+
+proc load_clusters {loads span} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || max($width, $height) <= $span} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_clusters [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [load_clusters [lrange $sorted $half end] $span]]
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc repeat_long_clock_nets {} {
+    set block [ord::get_db_block]
+    set span  [ord::microns_to_dbu $::clock_cluster_span]
+    set reach [ord::microns_to_dbu $::clock_reach]
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        estimate_parasitics -placement
+        set over {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver NULL
+            set loads {}
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } elseif {[$iterm isInputSignal]} {
+                    lassign [$iterm getAvgXY] found x y
+                    set pin [sta::find_pin [$iterm getName]]
+                    if {$pin eq "NULL"} {
+                        error "clock_repair.tcl: no timing pin for [$iterm getName]"
+                    }
+                    lappend loads [list $pin $x $y]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            if {$driver ne "NULL" && [llength $loads] && $worst > $::clock_slew_target} {
+                lappend over [list $net $driver $loads $worst]
+            }
+        }
+        if {![llength $over]} break
+
+        set round_added 0
+        foreach entry $over {
+            lassign $entry net driver loads worst
+            lassign [$driver getAvgXY] found dx dy
+            set far {}
+            set farthest ""
+            set farthest_distance 0
+            foreach cluster [load_clusters $loads $span] {
+                set count [llength $cluster]
+                set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $cluster { lindex $load 1 }]]] / $count)}]
+                set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $cluster { lindex $load 2 }]]] / $count)}]
+                set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+                if {$distance > $reach} {
+                    lappend far [list $cluster $cx $cy $distance]
+                } elseif {$distance > $farthest_distance} {
+                    set farthest [list $cluster $cx $cy $distance]
+                    set farthest_distance $distance
+                }
+            }
+
+            # A net that is slow only from its load and wire within reach
+            # hands its farthest cluster to a repeater at the cluster.
+            if {![llength $far] && $farthest_distance > $reach / 2} {
+                lappend far $farthest
+            }
+
+            # The groups below delay a free leaf in front of its driver, so a
+            # net that drives registers keeps none of them beside a repeater:
+            # every cluster then gets its own.
+            if {[llength $far] && [drives_registers $net]} {
+                set far {}
+                foreach cluster [load_clusters $loads $span] {
+                    set count [llength $cluster]
+                    set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $cluster { lindex $load 1 }]]] / $count)}]
+                    set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $cluster { lindex $load 2 }]]] / $count)}]
+                    lappend far [list $cluster $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+                }
+            }
+            foreach target $far {
+                lassign $target cluster cx cy distance
+
+                # Repeater clock_reach short of the cluster, along x first
+                set back [expr {$distance > $reach ? min($reach, $distance / 2) : 0}]
+                set along_x [expr {min($back, abs($cx - $dx))}]
+                set along_y [expr {$back - $along_x}]
+                set x [expr {$cx - ($cx > $dx ? 1 : -1) * $along_x}]
+                set y [expr {$cy - ($cy > $dy ? 1 : -1) * $along_y}]
+                set pins [lmap load $cluster { lindex $load 0 }]
+                insert_buffer -buffer_cell $::clock_repeater -load_pins $pins \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name clock_repeater_$::clock_repeater_index
+                incr ::clock_repeater_index
+                incr round_added
+            }
+            puts [format "clock_repair.tcl: %s at %.1f ps, %d loads" [$net getName] $worst [llength $loads]]
+        }
+        puts "clock_repair.tcl: round $round, [llength $over] clock nets over $::clock_slew_target ps, $round_added repeaters"
+        incr added $round_added
+        if {!$round_added} break
+    }
+    estimate_parasitics -placement
+    return $added
+}
+set ::clock_repeater_index 0
+puts "clock_repair.tcl: [repeat_long_clock_nets] clock repeaters on long wires"
+
 set groups {}
 dict for {pin time} [dict get [clock_figures slow] registers] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -289,6 +428,7 @@ dict for {pin time} $register_times {
 if {$far_moved} {
     estimate_parasitics -placement
 }
+puts "clock_repair.tcl: [repeat_long_clock_nets] clock repeaters after the far sinks moved"
 
 # ----------------------------------------------------------------------------
 # Partition clock pins

@@ -29,6 +29,7 @@ export SETUP_SLACK_MARGIN     = 20
 # in um (clock_trunk.tcl)
 export CLOCK_TRUNK_CELL            = BUFx12_ASAP7_75t_L
 export CLOCK_TAP_CELL              = BUFx12_ASAP7_75t_L
+export CLOCK_REPEATER_CELL         = BUFx8_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING         = 60
 export CLOCK_CLUSTER_DIAMETER      = 40
 

@@ -90,20 +90,23 @@ grid is described in *Tirano-TKR specification*, section 9.
 ---------
 
 Supply enters at bump sites on a 40 um pitch for each rail, with VSS offset
-from VDD by half a pitch in both directions. Each site is a 16 um pad over
-the two M9 straps of its rail that lie under it, and sign-off takes it as an
-ideal source at four points along each of those straps. The sites are given
-in the following table (``flow/tkr_top/bumps.py`` on the top grid, 560
-source points per rail in the sign-off configuration of the top, r16).
+from VDD by half a pitch in y. Both rails therefore have a column of sites
+16 um from the west edge, beside the west station's 1,024 flops, where VSS
+read 2.21% with the sites also offset in x (r21). Each site is a 16 um pad
+over the two M9 straps of its rail that lie under it, and sign-off takes it
+as an ideal source at four points along each of those straps. The sites are
+given in the following table (``flow/tkr_top/bumps.py`` on the top grid of
+the locked die, 616 source points per rail in the sign-off configuration of
+the top).
 
 ====== ============================= ======================== =======
 Rail   Pad centres (um)              Range                    Sites
 ====== ============================= ======================== =======
-VDD    (16 + 40i, 16 + 40j)          i = 0 to 9, j = 0 to 6   70
-VSS    (36 + 40i, 36 + 40j)          i = 0 to 9, j = 0 to 6   70
+VDD    (16 + 40i, 16 + 40j)          i = 0 to 10, j = 0 to 6  77
+VSS    (16 + 40i, 36 + 40j)          i = 0 to 10, j = 0 to 6  77
 ====== ============================= ======================== =======
 
-The chip's bumps must provide these 70 sites per rail, because the drop of
+The chip's bumps must provide these 77 sites per rail, because the drop of
 section 2.3 was computed with them.
 
 2.3 Static drop and power

@@ -709,7 +709,7 @@ Partitions route signals on M1 to M6 and the top on M1 to M7. The partition
 grid is M1 and M2 rails, M5 and M6 straps, and an M5 grid over each SRAM, with
 VDD and VSS pins on M6. The top adds M7 straps that land on the partition
 pins, and M8 and M9 straps. Supply enters at bump sites on a 40 um pitch for
-each rail, VDD and VSS offset by half a pitch, each a set of source points on
+each rail, VSS offset from VDD by half a pitch in y, each a set of source points on
 the M9 straps under a 16 um pad.
 
 The static drop limit of 3% per rail at SS (0.63 V) is shared between the

@@ -7,8 +7,10 @@
 
 Runs inside openroad -python on a database with the top grid. Each rail has a
 bump every bump_pitch um in both directions, VSS offset from VDD by half a
-pitch in both. A bump feeds the rail through the M9 straps of its net under
-its pad, at bump_points_per_strap points along each strap.
+pitch in y only. Offset in x as well, VSS had no bump column within 30 um
+of the west station's flops, and the top's VSS drop read 2.21% there (r21).
+A bump feeds the rail through the M9 straps of its net under its pad, at
+bump_points_per_strap points along each strap.
 """
 
 import argparse
@@ -50,10 +52,10 @@ def sources(straps, die, setup, shift):
     pitch = setup["bump_pitch"]
     pad = setup["bump_pad"]
     points = int(setup["bump_points_per_strap"])
-    first = setup["bump_margin"] + pad / 2 + shift
+    first = setup["bump_margin"] + pad / 2
     found = []
     bumps = 0
-    y = first
+    y = first + shift
     while y + pad / 2 <= die[3] - setup["bump_margin"]:
         x = first
         while x + pad / 2 <= die[2] - setup["bump_margin"]:

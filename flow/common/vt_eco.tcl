@@ -21,6 +21,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_checks.tcl]
 read_db $::env(VT_ECO_SOURCE)
 set block [ord::get_db_block]
 
@@ -150,22 +151,6 @@ set hold_before  [sta::worst_slack -min]
 # ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
-proc slew_misses {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set misses {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
-            dict set misses $pin $slack
-        }
-    }
-    if {[dict size $misses] != [regexp -all {\(VIOLATED\)} $text]} {
-        error "vt_eco.tcl: slew report lines not read"
-    }
-    return $misses
-}
-
 set slew_start [slew_misses]
 puts "vt_eco.tcl: [dict size $slew_start] slew misses before"
 for {set round 0} {$round < 2} {incr round} {

@@ -130,7 +130,7 @@ PART_ECO_SETTINGS = VT_ECO_SETUP_TARGET=5 VT_ECO_HOLD_TARGET=3 VT_ECO_HOLD_GUARD
 
 part-eco: part-final
 	$(call PART_STAGE,eco,final) \
-	    --input flow/common/vt_eco.tcl --setting "$(PART_ECO_SETTINGS)" \
+	    --input flow/common/vt_eco.tcl flow/common/eco_checks.tcl --setting "$(PART_ECO_SETTINGS)" \
 	    --output $(PART_ECO_RESULTS)/6_1_fill.odb -- \
 	    $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl \
 	        VT_ECO_SOURCE=$(PART_RESULTS)/6_final.odb VT_ECO_SPEF=$(PART_RESULTS)/6_final.spef \
@@ -151,22 +151,24 @@ part-eco: part-final
 
 # Slew misses left behind the threshold ECO come from long wires, such as
 # net5990 round the north end of the weight pair. Each such net gets a
-# repeater halfway along its route (flow/common/slew_eco.tcl), and only the
+# repeater halfway along its route (flow/common/route_eco.tcl), and only the
 # nets whose pins changed are routed again, in a flow variant of its own.
 PART_SLEW_VARIANT  = $(PART_VARIANT)_slew
 PART_SLEW_RESULTS  = $(PART_WORK)/results/asap7/tkr_part/$(PART_SLEW_VARIANT)
 PART_SLEW_REPORTS  = $(PART_WORK)/reports/asap7/tkr_part/$(PART_SLEW_VARIANT)
 PART_SLEW_ORFS     = $(call orfs,$(PART_CONFIG),$(PART_WORK),$(PART_SLEW_VARIANT)) \
                      PART_VERILOG='$(PART_VERILOG)'
-PART_SLEW_SETTINGS = SLEW_ECO_BUFFER=BUFx4_ASAP7_75t_L SLEW_ECO_MAX_MOVE=5 SLEW_ECO_END_ITERATION=20
+PART_SLEW_SETTINGS = ROUTE_ECO_BUFFER=BUFx4_ASAP7_75t_L ROUTE_ECO_MAX_MOVE=5 ROUTE_ECO_END_ITERATION=20 \
+                     ROUTE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ROUTE_ECO_HOLD_TARGET=0 ROUTE_ECO_SETUP_GUARD=15 \
+                     ROUTE_ECO_HOLD_BUFFERS=4
 
 part-slew: part-eco
 	$(call PART_STAGE,slew,report_eco) \
-	    --input flow/common/slew_eco.tcl $(PART_FLOW)/fastroute.tcl \
+	    --input flow/common/route_eco.tcl flow/common/eco_checks.tcl $(PART_FLOW)/fastroute.tcl \
 	    --setting "$(PART_SLEW_SETTINGS)" \
 	    --output $(PART_SLEW_RESULTS)/6_1_fill.odb -- \
-	    $(PART_SLEW_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/slew_eco.tcl \
-	        SLEW_ECO_SOURCE=$(PART_ECO_RESULTS)/6_final.odb SLEW_ECO_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
+	    $(PART_SLEW_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl \
+	        ROUTE_ECO_SOURCE=$(PART_ECO_RESULTS)/6_final.odb ROUTE_ECO_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
 	        ECO_RESULTS=$(PART_SLEW_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_part.sdc \
 	        $(PART_SLEW_SETTINGS) RUN_LOG_NAME_STEM=6_slew_eco
 	@mkdir -p $(PART_WORK)/logs/asap7/tkr_part/$(PART_SLEW_VARIANT) $(PART_SLEW_REPORTS)

@@ -33,7 +33,7 @@ TOP_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_STAGE    = $(call stage,$(TOP_STAMPS),$(1),$(2))
 
 .PHONY: top-standin top-synth top-floorplan top-gpl top-place top-report \
-        top-cts top-grt top-route top-final top-final-views top-eco top-stage-report \
+        top-cts top-grt top-route top-final top-final-views top-eco top-buffer-eco top-stage-report \
         top-congestion-map top-pictures \
         top-check top-check-bad top-channels top-pin-order top-bumps \
         top-early ci-top clean-top
@@ -159,7 +159,7 @@ TOP_ECO_SETTINGS = VT_ECO_SETUP_TARGET=5 VT_ECO_HOLD_TARGET=3 VT_ECO_HOLD_GUARD=
 
 top-eco: top-final
 	$(call TOP_STAGE,eco,final) \
-	    --input flow/common/vt_eco.tcl $(TOP_ECO_VIEW_FILES) \
+	    --input flow/common/vt_eco.tcl flow/common/eco_checks.tcl $(TOP_ECO_VIEW_FILES) \
 	    --setting "$(TOP_ECO_SETTINGS)" \
 	    --output $(TOP_ECO_RESULTS)/6_1_fill.odb -- \
 	    $(TOP_ECO_BASE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=6_eco \
@@ -174,6 +174,37 @@ top-eco: top-final
 	cp -f $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory top-stage-report TOP_VARIANT=$(TOP_ECO_VARIANT) PART_VIEWS=$(TOP_ECO_VIEWS) \
 	    TOP_STAMPS=$(TOP_STAMPS) TOP_REPORT_STAGE=6_final TOP_REPORT_AFTER=eco_final TOP_REPORT_NAME=report_eco
+
+# Hold misses and slew misses on long wires, left behind the threshold ECO,
+# get new buffers on the routed database (flow/common/route_eco.tcl): delay
+# buffers beside each endpoint under the hold target at FF, and a repeater
+# halfway along each slow wire. Only the nets on the new buffers' pins are
+# routed again, in a flow variant of its own.
+TOP_BUFFER_VARIANT  = $(TOP_VARIANT)_buffers
+TOP_BUFFER_RESULTS  = $(TOP_WORK)/results/asap7/tkr_top/$(TOP_BUFFER_VARIANT)
+TOP_BUFFER_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
+                      $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_BUFFER_VARIANT)) \
+                      NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
+TOP_BUFFER_SETTINGS = ROUTE_ECO_BUFFER=BUFx4_ASAP7_75t_L ROUTE_ECO_MAX_MOVE=10 ROUTE_ECO_END_ITERATION=20 \
+                      ROUTE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ROUTE_ECO_HOLD_TARGET=5 ROUTE_ECO_SETUP_GUARD=15 \
+                      ROUTE_ECO_HOLD_BUFFERS=4
+
+top-buffer-eco: top-eco
+	$(call TOP_STAGE,buffer_eco,report_eco) \
+	    --input flow/common/route_eco.tcl flow/common/eco_checks.tcl $(TOP_FLOW)/global_route.tcl \
+	    --setting "$(TOP_BUFFER_SETTINGS)" \
+	    --output $(TOP_BUFFER_RESULTS)/6_1_fill.odb -- \
+	    $(TOP_BUFFER_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl \
+	        ROUTE_ECO_SOURCE=$(TOP_ECO_RESULTS)/6_final.odb ROUTE_ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	        ECO_RESULTS=$(TOP_BUFFER_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_top.sdc \
+	        $(TOP_BUFFER_SETTINGS) RUN_LOG_NAME_STEM=6_buffer_eco
+	@mkdir -p $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_BUFFER_VARIANT) $(TOP_WORK)/reports/asap7/tkr_top/$(TOP_BUFFER_VARIANT)
+	$(call TOP_STAGE,buffer_final,buffer_eco) \
+	    --output $(TOP_BUFFER_RESULTS)/6_final.odb $(TOP_BUFFER_RESULTS)/6_final.gds -- \
+	    $(TOP_BUFFER_ORFS) do-6_report do-gds
+	cp -f $(TOP_BUFFER_RESULTS)/6_1_fill.sdc $(TOP_BUFFER_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory top-stage-report TOP_VARIANT=$(TOP_BUFFER_VARIANT) PART_VIEWS=$(TOP_ECO_VIEWS) \
+	    TOP_STAMPS=$(TOP_STAMPS) TOP_REPORT_STAGE=6_final TOP_REPORT_AFTER=buffer_final TOP_REPORT_NAME=report_buffers
 
 # The routed top before its ECO, with the GDS of the finished partition
 # views in TOP_ECO_VIEWS merged in, in a flow variant of its own. r14's ECO

@@ -1,16 +1,18 @@
 # ============================================================================
-# slew_eco.tcl
-# Slew repair on a routed level by rerouted repeaters
+# route_eco.tcl
+# Slew and hold repair on a routed level by new buffers
 # ============================================================================
 # A slew miss far from its driver comes from the wire's own resistance,
 # which a stronger driver does not reduce. Each net with load pins over the
 # limit therefore gets one buffer for exactly those pins, placed halfway
-# along the routed path to the farthest of them, and the changed nets are
-# routed again with every other wire held as it was.
+# along the routed path to the farthest of them. An endpoint under the hold
+# target at the fast corner gets delay buffers beside its pin. The changed
+# nets are then routed again with every other wire held as it was.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(SLEW_ECO_SOURCE)
+source [file join [file dirname [info script]] eco_checks.tcl]
+read_db $::env(ROUTE_ECO_SOURCE)
 set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -19,30 +21,13 @@ proc load_parasitics {spef} {
         read_spef -corner $corner $spef
     }
 }
-load_parasitics $::env(SLEW_ECO_SPEF)
+load_parasitics $::env(ROUTE_ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-load_parasitics $::env(SLEW_ECO_SPEF)
+load_parasitics $::env(ROUTE_ECO_SPEF)
 set_propagated_clock [all_clocks]
 
 proc ps {value} { return [format "%.1f" $value] }
-
-# Pins over the slew limit at any corner, each with its slack
-proc slew_misses {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set misses {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
-            dict set misses $pin $slack
-        }
-    }
-    if {[dict size $misses] != [regexp -all {\(VIOLATED\)} $text]} {
-        error "slew_eco.tcl: slew report lines not read"
-    }
-    return $misses
-}
 
 report_worst_slack -max
 report_worst_slack -min
@@ -50,9 +35,11 @@ set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 set misses_before [slew_misses]
 report_check_types -max_slew -violators
-puts "slew_eco.tcl: [dict size $misses_before] slew misses before"
-if {![dict size $misses_before]} {
-    error "slew_eco.tcl: no slew miss to repair in $::env(SLEW_ECO_SOURCE)"
+set hold_target $::env(ROUTE_ECO_HOLD_TARGET)
+set hold_before_misses [hold_misses $hold_target]
+puts "route_eco.tcl: [dict size $misses_before] slew misses, [dict size $hold_before_misses] endpoints under the hold target of $hold_target ps"
+if {![dict size $misses_before] && ![dict size $hold_before_misses]} {
+    error "route_eco.tcl: no slew or hold miss to repair in $::env(ROUTE_ECO_SOURCE)"
 }
 
 # ----------------------------------------------------------------------------
@@ -61,10 +48,23 @@ if {![dict size $misses_before]} {
 set repairs {}
 dict for {name slack} $misses_before {
     set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_property $pin direction] ne "input"} {
-        error "slew_eco.tcl: $name is not a load pin, and only loads are repaired here"
+    if {![llength $pin]} {
+        error "route_eco.tcl: no pin $name"
     }
-    dict lappend repairs [get_full_name [get_nets -of_objects $pin]] $name
+    set net [get_nets -of_objects $pin]
+    set net_name [[sta::sta_to_db_net $net] getName]
+    set loads [list $pin]
+
+    # A driver over the limit hands every load of its net to the repeater
+    if {[get_property $pin direction] ne "input"} {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+    }
+    foreach load $loads {
+        set load_name [get_full_name $load]
+        if {![dict exists $repairs $net_name] || $load_name ni [dict get $repairs $net_name]} {
+            dict lappend repairs $net_name $load_name
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -77,7 +77,7 @@ dict for {name slack} $misses_before {
 proc wire_graph {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        error "slew_eco.tcl: [$net getName] has no wire"
+        error "route_eco.tcl: [$net getName] has no wire"
     }
     set starts [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
         $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
@@ -172,9 +172,7 @@ proc shortest_paths {graph source} {
 }
 
 proc iterm_of {pin_name} {
-    set pin [get_pins $pin_name]
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    return [$inst findITerm [get_property $pin lib_pin_name]]
+    return [sta::sta_to_db_pin [get_pins $pin_name]]
 }
 
 # Cells cannot stand over a macro, nor in its halo
@@ -206,7 +204,7 @@ proc halfway {net pin_names} {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} {
-        error "slew_eco.tcl: [$net getName] has no driving cell"
+        error "route_eco.tcl: [$net getName] has no driving cell"
     }
     lassign [$driver getAvgXY] found x y
     set source [nearest_point $graph $x $y]
@@ -217,7 +215,7 @@ proc halfway {net pin_names} {
         lassign [[iterm_of $name] getAvgXY] found x y
         set point [nearest_point $graph $x $y]
         if {![dict exists $distance $point]} {
-            error "slew_eco.tcl: no routed path from the driver of [$net getName] to $name"
+            error "route_eco.tcl: no routed path from the driver of [$net getName] to $name"
         }
         if {[dict get $distance $point] > $far_length} {
             set far $point
@@ -249,7 +247,7 @@ proc halfway {net pin_names} {
         set point $back
     }
     if {$best eq ""} {
-        error "slew_eco.tcl: the wire of [$net getName] has no point clear of the macros"
+        error "route_eco.tcl: the wire of [$net getName] has no point clear of the macros"
     }
     return [concat $best [ord::dbu_to_microns $far_length]]
 }
@@ -262,7 +260,7 @@ dict for {net_name pins} $repairs {
     set net [$block findNet $net_name]
     lassign [halfway $net $pins] x y length
     dict set planned $net_name [list $x $y $length $pins]
-    puts [format "slew_eco.tcl: %s, %d of %d loads over, farthest %.1f um of wire from the driver, buffer at (%.2f, %.2f)" \
+    puts [format "route_eco.tcl: %s, %d of %d loads over, farthest %.1f um of wire from the driver, buffer at (%.2f, %.2f)" \
         $net_name [llength $pins] [expr {[llength [$net getITerms]] - 1}] $length \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
@@ -281,7 +279,7 @@ set index 0
 set buffers {}
 dict for {net_name entry} $planned {
     lassign $entry x y length pins
-    insert_buffer -buffer_cell $::env(SLEW_ECO_BUFFER) -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell $::env(ROUTE_ECO_BUFFER) -load_pins [get_pins $pins] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name slew_buffer_$index -net_name slew_net_$index
     # The resizer may add a number to the names given, so the new cell is
@@ -293,11 +291,71 @@ dict for {net_name entry} $planned {
         }
     }
     if {[llength $added] != 1} {
-        error "slew_eco.tcl: [llength $added] cells added on $net_name ([join $added { }]), one expected"
+        error "route_eco.tcl: [llength $added] cells added on $net_name ([join $added { }]), one expected"
     }
     dict set buffers [lindex $added 0] [list $net_name $x $y]
     incr index
 }
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+# Delay buffers go in one at a time in front of the endpoint, beside its
+# pin, until its hold slack meets the target. A buffer that takes the
+# endpoint's setup slack under the guard is taken out again, and the
+# endpoint is left as it is. The new nets have no parasitics until the
+# extraction at the end, which judges the result.
+set hold_cell    $::env(ROUTE_ECO_HOLD_CELL)
+set setup_guard  $::env(ROUTE_ECO_SETUP_GUARD)
+set hold_limit   $::env(ROUTE_ECO_HOLD_BUFFERS)
+set hold_left    {}
+set hold_count   0
+set hold_buffers {}
+set hold_added   {}
+dict for {name slack} $hold_before_misses {
+    set pin [get_pins $name]
+    dict set hold_added $name 0
+    if {[get_property $pin direction] ne "input"} {
+        dict set hold_left $name "not a load pin"
+        continue
+    }
+    lassign [[iterm_of $name] getAvgXY] found x y
+    set added 0
+    while {[get_property $pin slack_min] < $hold_target && $added < $hold_limit} {
+        set old_net [[iterm_of $name] getNet]
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name hold_buffer_$hold_count -net_name hold_net_$hold_count
+        # The resizer may add a number to the name given, so the new cell
+        # is found as the driver of the endpoint's new net.
+        set inst NULL
+        foreach iterm [[[iterm_of $name] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+        }
+        if {$inst eq "NULL" || ![string match hold_buffer_$hold_count* [$inst getName]]} {
+            error "route_eco.tcl: no new cell hold_buffer_$hold_count in front of $name"
+        }
+        incr hold_count
+        if {[get_property $pin slack_max] < $setup_guard} {
+            set new_net [[iterm_of $name] getNet]
+            [iterm_of $name] disconnect
+            [iterm_of $name] connect $old_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $new_net
+            dict set hold_left $name "setup guard"
+            break
+        }
+        dict set hold_buffers [$inst getName] [list [$old_net getName] $x $y]
+        incr added
+    }
+    dict set hold_added $name $added
+    puts [format "route_eco.tcl: %s hold %s to %s ps after %d buffers" $name [ps $slack] \
+        [ps [get_property $pin slack_min]] $added]
+}
+dict for {name reason} $hold_left {
+    puts "route_eco.tcl: $name left ($reason)"
+}
+set new_cells [dict merge $buffers $hold_buffers]
 
 # ----------------------------------------------------------------------------
 # Legalize
@@ -314,21 +372,21 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-set max_move [ord::microns_to_dbu $::env(SLEW_ECO_MAX_MOVE)]
-dict for {buffer_name entry} $buffers {
+set max_move [ord::microns_to_dbu $::env(ROUTE_ECO_MAX_MOVE)]
+dict for {buffer_name entry} $new_cells {
     lassign $entry net_name x y
     set inst [$block findInst $buffer_name]
     set box [$inst getBBox]
     set move [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    puts [format "slew_eco.tcl: %s placed at (%.2f, %.2f), %.2f um from its plan" $buffer_name \
+    puts [format "route_eco.tcl: %s placed at (%.2f, %.2f), %.2f um from its plan" $buffer_name \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns $move]]
     if {$move > $max_move} {
-        error "slew_eco.tcl: $buffer_name moved [ord::dbu_to_microns $move] um in legalization"
+        error "route_eco.tcl: $buffer_name moved [ord::dbu_to_microns $move] um in legalization"
     }
 }
 foreach inst [$block getInsts] {
     if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} {
-        error "slew_eco.tcl: [$inst getName] left as [$inst getPlacementStatus]"
+        error "route_eco.tcl: [$inst getName] left as [$inst getPlacementStatus]"
     }
 }
 
@@ -339,7 +397,7 @@ foreach inst [$block getInsts] {
 # before the incremental global route, which otherwise counts them as
 # obstructions.
 set changed {}
-dict for {buffer_name entry} $buffers {
+dict for {buffer_name entry} $new_cells {
     foreach iterm [[$block findInst $buffer_name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -352,7 +410,7 @@ dict for {name net} $changed {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "slew_eco.tcl: [dict size $changed] nets to route: [join [dict keys $changed] {, }]"
+puts "route_eco.tcl: [dict size $changed] nets to route: [join [dict keys $changed] {, }]"
 global_route -end_incremental
 
 # The detailed router takes up every net that has a wire. Its first pass
@@ -380,7 +438,7 @@ foreach net [$block getNets] {
             continue
         }
         if {$opcode == $::odb::dbWireDecoder_JUNCTION} {
-            error "slew_eco.tcl: [$net getName] has a junction, which the hold does not copy"
+            error "route_eco.tcl: [$net getName] has a junction, which the hold does not copy"
         }
         set shape ""
         if {$opcode == $::odb::dbWireDecoder_POINT} {
@@ -409,7 +467,7 @@ foreach net [$block getNets] {
             continue
         }
         if {$shape eq "NULL"} {
-            error "slew_eco.tcl: a shape of [$net getName] could not be read"
+            error "route_eco.tcl: a shape of [$net getName] could not be read"
         }
         if {[$shape isVia]} {
             lassign [$shape getViaXY] x y
@@ -426,7 +484,7 @@ foreach net [$block getNets] {
     $net setSpecial
     dict set held [$net getName] [list $net $wire $swire]
 }
-puts "slew_eco.tcl: [dict size $held] nets held with $shape_count shapes"
+puts "route_eco.tcl: [dict size $held] nets held with $shape_count shapes"
 
 # The router stopped with a segmentation fault in its update of the pins'
 # access points (dbITerm::setAccessPoint) while the routed level's own were
@@ -435,10 +493,10 @@ set access_points [$block getAccessPoints]
 foreach point $access_points {
     odb::dbAccessPoint_destroy $point
 }
-puts "slew_eco.tcl: [llength $access_points] stored access points removed"
+puts "route_eco.tcl: [llength $access_points] stored access points removed"
 
-set drc_report $::env(REPORTS_DIR)/slew_eco_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(SLEW_ECO_END_ITERATION) -verbose 1
+set drc_report $::env(REPORTS_DIR)/route_eco_route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ECO_END_ITERATION) -verbose 1
 
 dict for {name entry} $held {
     lassign $entry net wire swire
@@ -449,19 +507,19 @@ dict for {name entry} $held {
 
 file mkdir $::env(ECO_RESULTS)
 if {![design_is_routed -verbose]} {
-    write_db $::env(ECO_RESULTS)/6_slew_unrouted.odb
-    error "slew_eco.tcl: nets are left unrouted, database in $::env(ECO_RESULTS)/6_slew_unrouted.odb"
+    write_db $::env(ECO_RESULTS)/6_eco_unrouted.odb
+    error "route_eco.tcl: nets are left unrouted, database in $::env(ECO_RESULTS)/6_eco_unrouted.odb"
 }
 if {![file exists $drc_report]} {
-    error "slew_eco.tcl: the router wrote no violation report $drc_report"
+    error "route_eco.tcl: the router wrote no violation report $drc_report"
 }
 set stream [open $drc_report]
 set markers [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
-puts "slew_eco.tcl: $markers routing markers left"
+puts "route_eco.tcl: $markers routing markers left"
 if {$markers} {
-    write_db $::env(ECO_RESULTS)/6_slew_markers.odb
-    error "slew_eco.tcl: $markers routing markers left in $drc_report"
+    write_db $::env(ECO_RESULTS)/6_eco_markers.odb
+    error "route_eco.tcl: $markers routing markers left in $drc_report"
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -478,7 +536,7 @@ write_db $unchecked
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(REPORTS_DIR)/slew_eco.spef
+set spef $::env(REPORTS_DIR)/route_eco.spef
 write_spef $spef
 load_parasitics $spef
 report_worst_slack -max
@@ -488,8 +546,8 @@ set setup_after [sta::worst_slack -max]
 set hold_after  [sta::worst_slack -min]
 set misses_after [slew_misses]
 
-set stream [open $::env(REPORTS_DIR)/slew_eco_buffers.rpt w]
-puts $stream "# buffer, net, pins taken over, wire to the farthest (um), place (um), slew at its input (ps) (written by flow/common/slew_eco.tcl)"
+set stream [open $::env(REPORTS_DIR)/route_eco_buffers.rpt w]
+puts $stream "# buffer, net, pins taken over, wire to the farthest (um), place (um), slew at its input (ps) (written by flow/common/route_eco.tcl)"
 dict for {buffer_name entry} $buffers {
     lassign $entry net_name
     lassign [dict get $planned $net_name] x y length pins
@@ -501,17 +559,32 @@ dict for {buffer_name entry} $buffers {
 }
 close $stream
 
-puts [format "slew_eco.tcl: %d buffers; setup %s to %s ps, hold %s to %s ps, slew misses %d to %d" \
-    [dict size $buffers] [ps $setup_before] [ps $setup_after] [ps $hold_before] [ps $hold_after] \
-    [dict size $misses_before] [dict size $misses_after]]
+set stream [open $::env(REPORTS_DIR)/route_eco_hold.rpt w]
+puts $stream "# endpoint, hold slack before and after (ps), buffers, reason left (written by flow/common/route_eco.tcl)"
+set hold_after_misses [hold_misses $hold_target]
+dict for {name slack} $hold_before_misses {
+    set after [ps [get_property [get_pins $name] slack_min]]
+    puts $stream [format "%s,%s,%s,%d,%s" $name [ps $slack] $after [dict get $hold_added $name] \
+        [expr {[dict exists $hold_left $name] ? [dict get $hold_left $name] : ""}]]
+}
+close $stream
+
+puts [format "route_eco.tcl: %d repeaters and %d hold buffers; setup %s to %s ps, hold %s to %s ps, slew misses %d to %d, endpoints under the hold target %d to %d" \
+    [dict size $buffers] [dict size $hold_buffers] [ps $setup_before] [ps $setup_after] [ps $hold_before] \
+    [ps $hold_after] [dict size $misses_before] [dict size $misses_after] \
+    [dict size $hold_before_misses] [dict size $hold_after_misses]]
 if {$setup_after < $setup_before && $setup_after < 0} {
-    error "slew_eco.tcl: setup went from [ps $setup_before] to [ps $setup_after] ps"
+    error "route_eco.tcl: setup went from [ps $setup_before] to [ps $setup_after] ps"
 }
 if {$hold_after < $hold_before && $hold_after < 0} {
-    error "slew_eco.tcl: hold went from [ps $hold_before] to [ps $hold_after] ps"
+    error "route_eco.tcl: hold went from [ps $hold_before] to [ps $hold_after] ps"
 }
-if {[dict size $misses_after] >= [dict size $misses_before]} {
-    error "slew_eco.tcl: slew misses went from [dict size $misses_before] to [dict size $misses_after]"
+if {[dict size $misses_before] && [dict size $misses_after] >= [dict size $misses_before]} {
+    error "route_eco.tcl: slew misses went from [dict size $misses_before] to [dict size $misses_after]"
+}
+
+if {[dict size $hold_before_misses] && [dict size $hold_after_misses] >= [dict size $hold_before_misses]} {
+    error "route_eco.tcl: endpoints under the hold target went from [dict size $hold_before_misses] to [dict size $hold_after_misses]"
 }
 
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

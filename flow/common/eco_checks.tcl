@@ -25,7 +25,8 @@ proc hold_misses {target} {
     set misses {}
     foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max $target] {
-        dict set misses [get_full_name [[$path_end vertex] pin]] [$path_end slack]
+        set pin [[$path_end vertex] pin]
+        dict set misses [get_full_name $pin] [get_property $pin slack_min]
     }
     return $misses
 }

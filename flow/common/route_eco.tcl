@@ -405,12 +405,55 @@ dict for {buffer_name entry} $new_cells {
         }
     }
 }
+set new_count [dict size $changed]
+
+# Signal nets of the cells within ROUTE_ECO_NEIGHBOUR_RADIUS of a new cell
+# are routed again too. In a dense row, the held wires of the neighbours
+# left the new nets no way onto their pins: r21's top kept 13 shorts on M2
+# beside the hold buffers of the west strip through 20 passes.
+set radius [ord::microns_to_dbu $::env(ROUTE_ECO_NEIGHBOUR_RADIUS)]
+if {$radius > 0} {
+    set bucket [ord::microns_to_dbu 10.0]
+    set areas {}
+    dict for {buffer_name entry} $new_cells {
+        set box [[$block findInst $buffer_name] getBBox]
+        set area [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
+                       [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
+        lassign $area x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                dict lappend areas "$bx,$by" $area
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $new_cells [$inst getName]]} continue
+        set box [$inst getBBox]
+        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bucket}],[expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]"
+        if {![dict exists $areas $key]} continue
+        set near 0
+        foreach area [dict get $areas $key] {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+}
 dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "route_eco.tcl: [dict size $changed] nets to route: [join [dict keys $changed] {, }]"
+puts "route_eco.tcl: [dict size $changed] nets to route, [expr {[dict size $changed] - $new_count}] of them beside the new cells: [join [lrange [dict keys $changed] 0 $new_count-1] {, }]"
 global_route -end_incremental
 
 # The detailed router takes up every net that has a wire. Its first pass

@@ -21,12 +21,17 @@ proc slew_misses {} {
 }
 
 # Endpoints under the hold target (ps) at the fast corner, each with its slack
+# The path ends are read before any slack is asked for, since a new
+# search frees them.
 proc hold_misses {target} {
-    set misses {}
+    set pins {}
     foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max $target] {
-        set pin [[$path_end vertex] pin]
-        dict set misses [get_full_name $pin] [get_property $pin slack_min]
+        lappend pins [get_full_name [[$path_end vertex] pin]]
+    }
+    set misses {}
+    foreach name $pins {
+        dict set misses $name [get_property [get_pins $name] slack_min]
     }
     return $misses
 }

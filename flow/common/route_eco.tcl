@@ -38,8 +38,36 @@ report_check_types -max_slew -violators
 set hold_target $::env(ROUTE_ECO_HOLD_TARGET)
 set hold_before_misses [hold_misses $hold_target]
 puts "route_eco.tcl: [dict size $misses_before] slew misses, [dict size $hold_before_misses] endpoints under the hold target of $hold_target ps"
-if {![dict size $misses_before] && ![dict size $hold_before_misses]} {
-    error "route_eco.tcl: no slew or hold miss to repair in $::env(ROUTE_ECO_SOURCE)"
+
+# Routed nets longer than ROUTE_ECO_SETUP_WIRE um with a load under 0 ps of
+# setup slack at SS, each with those loads. A wire's delay grows with the
+# square of its length, so a repeater halfway takes most of it back. r22's
+# global route took net15139 to u_part_4/rd_valid[0] over 846 um of guides
+# for 224 um between its pins, 464 ps of wire at SS.
+set setup_wire [ord::microns_to_dbu $::env(ROUTE_ECO_SETUP_WIRE)]
+set long_wires {}
+if {$setup_wire > 0} {
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || [$wire getLength] < $setup_wire} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin ne "NULL" && [get_property $pin slack_max] < 0} {
+                lappend loads [get_full_name $pin]
+            }
+        }
+        if {[llength $loads]} {
+            dict set long_wires [$net getName] $loads
+            puts [format "route_eco.tcl: %s, %.1f um of wire, %d loads under 0 ps of setup slack" \
+                [$net getName] [ord::dbu_to_microns [$wire getLength]] [llength $loads]]
+        }
+    }
+}
+
+if {![dict size $misses_before] && ![dict size $hold_before_misses] && ![dict size $long_wires]} {
+    error "route_eco.tcl: no slew, hold or setup miss to repair in $::env(ROUTE_ECO_SOURCE)"
 }
 
 # ----------------------------------------------------------------------------
@@ -61,6 +89,14 @@ dict for {name slack} $misses_before {
     }
     foreach load $loads {
         set load_name [get_full_name $load]
+        if {![dict exists $repairs $net_name] || $load_name ni [dict get $repairs $net_name]} {
+            dict lappend repairs $net_name $load_name
+        }
+    }
+}
+
+dict for {net_name loads} $long_wires {
+    foreach load_name $loads {
         if {![dict exists $repairs $net_name] || $load_name ni [dict get $repairs $net_name]} {
             dict lappend repairs $net_name $load_name
         }

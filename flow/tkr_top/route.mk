@@ -11,11 +11,12 @@
 # keeps those of the floorplan otherwise
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
 
-# The worst tenth of the nets by slack keep their routes while congestion
-# is resolved. Without it, r22's first global route cleared its overflow
-# by taking net15139 (place15140 to u_part_4/rd_valid[0], 224 um apart)
-# through the middle channel on 846 um of guides, and setup at SS read
-# -57.7 ps there after repair.
+# The worst tenth of the nets by slack get first call on the tracks while
+# congestion is resolved. r22's first global route cleared its overflow by
+# taking net15139 (place15140 to u_part_4/rd_valid[0], 224 um apart)
+# through the middle channel on 846 um of guides, for -57.7 ps at SS after
+# repair, with or without this option (global_route.tcl gives the cause and
+# the fix).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -critical_nets_percentage 10 -verbose
 

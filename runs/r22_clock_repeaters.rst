@@ -1,0 +1,98 @@
+=======================================================
+r22: top clock repeaters, bump sites and buffer ECO
+=======================================================
+
+r22 rebuilds the top from synthesis on the partition views of r21 (the
+views in ``build/part/views`` are byte-identical to r21's). It answers the
+sign-off misses of the r21 top: the clock slew at TT, hold at FF on the
+reset and register stations, 18 slew pins and the top's VSS drop. The top
+flow ran on CPUs 0 to 11 with 12 threads. Trials of single stages ran on
+CPUs 12 to 14 with 3 or 4 threads. Setup is at SS and hold at FF, in ps.
+
+
+1. Causes in r21
+================
+
+The r21 sign-off was read together with its reports and database.
+
+- Clock slew. The 120 clock pins over 60 ps at TT sat on 7 nets. Each was a
+  branch or leaf net of the tree with loads 60 to 150 um from its driver,
+  for example ``clknet_2_0_0_channel_1_clk_regs`` (BUFx8, 11 loads, farthest
+  107.8 um, 154 um of wire, 140.8 ps) and ``net17274`` (148.6 um of trunk
+  to the ``clone_1_channel_2`` delay chain, 108.2 ps). The tree step's own
+  estimate at SS already read 155 and 115 ps on those nets.
+- Hold at FF. ``u_reset.u_sync.q`` to ``u_reset.top_rst_n[2]`` missed by
+  27.4 ps because the capture clock came through ``net17274``, whose wire
+  alone took 110 ps at FF, so the capture register was clocked 135 ps after
+  the launch register.
+- Static drop. The VSS peak (13.9 mV, 2.21%) lay in the west strip beside
+  the west station's 1,024 flops, at every row between y = 10 and 90 um and
+  150 and 240 um. VSS bumps were offset from VDD by half a pitch in x and
+  y, so the nearest VSS column stood at x = 36 um. The committed source
+  list was also from an older, narrower die and had no column over the
+  east edge.
+
+
+2. Changes
+==========
+
+The following table lists each change with its commit.
+
+============================================ ========================================================= =========
+Change                                       Where                                                     Commit
+============================================ ========================================================= =========
+Repeaters on long clock nets                 ``flow/tkr_top/clock_repair.tcl``, before the groups are  e824282
+                                             balanced
+VSS bumps offset in y only, sources          ``flow/tkr_top/bumps.py``, ``signoff/tkr_top.toml``       2feae96
+regenerated on the locked die
+Hold buffers and long-wire repeaters on the  ``flow/common/route_eco.tcl`` (was ``slew_eco.tcl``),     218e2a2,
+routed database, top stage of its own        ``make top-buffer-eco``                                   6f33e15
+M4 and M6 reserve 0.05 at global route       ``flow/tkr_top/global_route.tcl``                         6f33e15
+============================================ ========================================================= =========
+
+A clock net whose estimated slew at SS exceeds 50 ps has its loads cut
+into clusters of at most 40 um. A cluster farther than 50 um from the
+driver gets a BUFx8 50 um short of it. A net that drives registers hands
+every cluster to a repeater, because the group balancing that follows
+delays a free leaf in front of its driver. The first version left
+registers beside repeaters on one net, and the balancing then delayed the
+repeated leaves with them, up to 813 ps against a target of 679 ps.
+
+
+3. Tree and global route
+========================
+
+The first route of r22 cleared its overflow only after 27 extra
+iterations and took ``net15139`` (``place15140`` to
+``u_part_4/rd_valid[0]``, 224 um apart) through the middle channel on 846
+um of guides, 476 of them on M3. Setup read -57.7 ps there after repair.
+``-critical_nets_percentage 10`` gave the same route. With 0.05 kept back
+on M4 and M6 (0.10 before), the same tree routed without overflow.
+
+====================================== ============= ============= ============= =============
+Figure                                 r21 tree      r22 tree      r22 route,    r22 route,
+                                                                   0.10 on M4/M6 0.05 on M4/M6
+====================================== ============= ============= ============= =============
+Setup at SS                            +8.2          +2.0          -57.7         +13.7
+Hold at FF                             -42.7         -0.3          +14.0         +14.4
+Register spread at SS                  130.3         52.7          47.1          47.1
+Clock repeaters                        0             78            78            78
+Group delay buffers                    669           1,303         1,303         1,303
+====================================== ============= ============= ============= =============
+
+The figures are the flow's stage reports with estimated parasitics
+(``4_cts_summary.txt``, ``5_1_grt_summary.txt``).
+
+
+4. Bumps
+========
+
+``signoff run --only power,ir`` on the routed r21 top after its threshold
+ECO, with the new sources (77 sites a rail, 616 points):
+
+::
+
+    drop/VDD pass 1.6981 % (at most 2), 10.7 mV at hold21083 (5.535, 173.07)
+    drop/VSS pass 1.8941 % (at most 2), 11.9 mV at clkbuf_leaf_31_west_clk (4.752, 16.2)
+
+VSS was 2.21% with the old sources, VDD unchanged.

@@ -109,7 +109,9 @@ The findings on the plan are listed in the following table.
        direction and layer and held under 60% of the M4 and M6 tracks, and the
        north row has its own channel.
      - top global route with no overflow, with its congestion map in the run
-       record; r16: no overflow, north channel at 74% of its tracks
+       record; r16: no overflow, north channel at 74% of its tracks; r22: no
+       overflow, north channel at 81% with 0.05 of M4 and M6 kept back
+       (``flow/tkr_top/channel_nets.rst``)
      - open
 
 2 Cases worked through the fixed design

@@ -83,10 +83,12 @@ on the partition of the present RTL.
 
 Both levels repair their last setup and slew misses by threshold-voltage
 swaps on the routed database (`flow/common/vt_eco.tcl`): ASAP7's R, L and
-SL cells share outline, pins and metal, so no wire is rerouted. The
-partition's last slew misses, on two long nets, then get a repeater each
-(`flow/common/slew_eco.tcl`), and only the nets on the new buffers' pins
-are routed again while every other wire is held. The
+SL cells share outline, pins and metal, so no wire is rerouted. New buffers
+follow (`flow/common/route_eco.tcl`): a repeater halfway along each wire
+whose far loads miss the slew limit or, at the top, whose resistance slows
+a failing path, and delay buffers beside each endpoint under the hold
+target at FF. Only the nets on the new buffers' pins and those of the cells
+beside them are routed again, while every other wire is held. The
 partition views give the registers' mean clock insertion at each corner
 (`tkr_part_CORNER.clock`), and the top balances its registers to it.
 
@@ -123,7 +125,7 @@ so a fresh checkout rebuilds only what changed.
 |---|---|
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the partition flow through global placement with its checks; `signoff run --early` at both levels; the top through placement on a stand-in view with the floorplan check and its bad inputs; the four-state simulation; every own check on its bad inputs |
 | `make part-views` | `tkr_part` to GDS with its threshold-voltage and slew ECOs and its views in `build/part/views` (Liberty, LEF, netlist, SPEF, GDS and the register insertion of each corner); with `PART_ECO=0` the views of the routed database before the ECOs |
-| `make top-eco` | `tkr_top` to GDS on the partition views, with its threshold-voltage ECO on the routed database (12 threads, `TOP_CORES`) |
+| `make top-buffer-eco` | `tkr_top` to GDS on the partition views, with its threshold-voltage and buffer ECOs on the routed database (12 threads, `TOP_CORES`); `make top-eco` stops after the threshold-voltage ECO |
 | `make top-final-views` | the routed `tkr_top` before its ECO, with the GDS of the partition views in `TOP_ECO_VIEWS` merged in (`build/top/results/asap7/tkr_top/base_views`) |
 | `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |
 | `make handoff` | the hand-off views and their manifest in `build/handoff`, from the final results or those named in `HANDOFF_TOP_RESULTS` and `HANDOFF_PART_VIEWS`; `make handoff-bad` runs its checks on bad inputs |

@@ -96,3 +96,46 @@ ECO, with the new sources (77 sites a rail, 616 points):
     drop/VSS pass 1.8941 % (at most 2), 11.9 mV at clkbuf_leaf_31_west_clk (4.752, 16.2)
 
 VSS was 2.21% with the old sources, VDD unchanged.
+
+
+5. Detailed route
+=================
+
+The detailed route (12 threads) took 3 h 0 min at up to 25.8 GB, against
+r21's 1 h 38 min. Its sixth pass spent about 45 min on one worker at 78 markers,
+while a trial ECO shared the machine. It ended on 5 markers, one M6 short
+and four end-of-line keep-outs between ``bank_data[1573]`` and
+``beat_fp4_scale[43]`` at (383.8, 232.7) um, which ``route_fix.tcl`` found
+again and took up. The router's violation count at the end of each pass is
+given in the following table against r21's.
+
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Pass    0       1       2       3       4       5       6       7       8       9       10 to 17
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+r21     21,288  5,048   4,025   256     56      20      17      16      16      11      0
+r22     22,711  5,854   5,036   577     163     83      39      12      12      5       5
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+
+6. Buffer ECO trial on r21
+==========================
+
+``route_eco.tcl`` was tried on the routed r21 top after its threshold ECO
+(4 threads, CPUs 12 to 14). It found 18 slew misses and 103 endpoints under
+the hold target of 5 ps at FF, and put in 8 repeaters and 112 hold
+buffers, most of them beside ``u_part_4``'s ``act_in_data`` pins in the
+west strip. With only the new nets routed, 13 M2 shorts between hold nets
+and held neighbours stayed through 20 passes. With the nets of every cell
+within 2 um of a new cell routed again (1,825 nets), 40 to 41 markers, M2
+end-of-line keep-outs and spacing, stayed from the fifth pass on. The
+second held route for the markers' nets and neighbours was added after
+that; its trial was stopped twice, once by the kernel at 0 GB free beside
+the top's detailed route and once by hand for the same reason, so it has
+not yet run to its end.
+
+The partition's slew stage was run again through ``route_eco.tcl`` on a
+copy of the partition's build (3 CPUs, 8 threads): 2 repeaters, setup 7.7
+ps, hold 1.9 ps, slew misses 5 to 0 as in r21. Its LEF, Liberty, netlist,
+clock insertion files and SPEF (dates aside) are byte-identical to r21's
+views. The GDS has the same length and differs in 1,608 bytes, which were
+not compared further.

@@ -30,7 +30,10 @@ r21 adds the west station, a register stage in the top before column 0
 routed clean in 1 h 38 min. After its threshold ECO, sign-off finds setup 1.8 ps short on one merge row gate enable, hold 27.4 ps
 short at FF on the reset and register stations, 18 slew pins, the clock
 slew limit and 0.21% of drop over the top's share, while the summed drop
-passes (run record r21_west_station). `.ci/run` passed from a fresh clone of bc3084e
+passes (run record r21_west_station). r22 rebuilds the top with repeaters
+on long clock nets, new bump sites and a buffer ECO for hold and slew on
+the routed database; its tree and global route are in its record
+(r22_clock_repeaters), and it has no sign-off run yet. `.ci/run` passed from a fresh clone of bc3084e
 with an empty HOME (40 min 16 s on 3 CPUs). What is open is listed in
 `signoff/pending`; each run is described in `runs/`.
 

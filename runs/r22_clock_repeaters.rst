@@ -105,8 +105,13 @@ The detailed route (12 threads) took 3 h 0 min at up to 25.8 GB, against
 r21's 1 h 38 min. Its sixth pass spent about 45 min on one worker at 78 markers,
 while a trial ECO shared the machine. It ended on 5 markers, one M6 short
 and four end-of-line keep-outs between ``bank_data[1573]`` and
-``beat_fp4_scale[43]`` at (383.8, 232.7) um, which ``route_fix.tcl`` found
-again and took up. The router's violation count at the end of each pass is
+``beat_fp4_scale[43]`` at (383.8, 232.7) um. ``route_fix.tcl`` found all
+five again and rerouted the two nets on the routed database, whose first
+pass reworks the whole block: 2,070 markers after that pass and 1,746 after
+the next, 48 min in. It was stopped there, since its passes would not have
+ended within the session, and the final stage, the threshold ECO and the
+sign-off run below were started by hand, outside the stage runner, on the
+detailed route's own database with its 5 markers. The router's violation count at the end of each pass is
 given in the following table against r21's.
 
 ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
@@ -139,3 +144,35 @@ ps, hold 1.9 ps, slew misses 5 to 0 as in r21. Its LEF, Liberty, netlist,
 clock insertion files and SPEF (dates aside) are byte-identical to r21's
 views. The GDS has the same length and differs in 1,608 bytes, which were
 not compared further.
+
+
+7. Final report, threshold ECO and sign-off
+===========================================
+
+The flow's final report on the extracted database read setup +4.6 ps and
+hold +2.6 ps (r21: -19.3 and -27.4). The threshold ECO swapped 40 cells:
+setup +9.3 ps, hold +2.6 ps, slew misses 70 to 19.
+
+``signoff run signoff/tkr_top.toml -j 15 --out build/signoff/tkr_top_r22
+-D top_results=build/top/results/asap7/tkr_top/base_eco`` with every check
+but drc, bench, coverage, mutants and gatesim said FAIL with 17 checks
+passed. The checks that did not pass are given in the following table.
+
+=========== ========== ==================================================================
+Check       Verdict    Item
+=========== ========== ==================================================================
+slack       FAIL       every timing item passes; only the pending row of r21 is left
+clocks      FAIL       every item passes (clock slew 48.0 ps at TT, port skew 34.2 ps at
+                       SS); only the pending row of r21 is left
+electrical  OPEN       19 slew pins at SS, worst ``place13792/A`` 371.2 ps; 1 at TT and FF
+ir          OPEN       VSS 2.0025% (12.6 mV at ``hold26280``, 8.6 um, 16.2 um), VDD 1.97%
+routing     FAIL       the 5 markers of section 5
+lvs         FAIL       1 short, ``bank_data[1573]`` to ``beat_fp4_scale[43]`` on V6
+goals       ERROR      the bench figures were not measured in this run
+=========== ========== ==================================================================
+
+Setup at SS is +9.3 ps (``u_part_3/cand_out_valid[0]`` to a merge row
+gate enable, r16's class) and hold at FF +2.6 ps (``u_west.beat_data[644]``
+to ``u_part_4/act_in_data[132]``). In shift, setup passes with 519 ps and
+hold with +2.6 ps. levels passes with the partition's own PASS, power reads
+412.4 mW. The slack and clocks rows left ``signoff/pending``.

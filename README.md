@@ -16,25 +16,14 @@ channels between them, the west strip with the west station and the top's
 own column on the east side.
 
 **The design is not signed off.** The partition of the present RTL (r21)
-says PASS at sign-off. Its threshold-voltage ECO, which moves no cell and
-no wire, took setup from -11.3 to +7.7 ps with hold at +1.9 ps, and its
-slew ECO put one repeater on each of the two nets whose far loads were
-over the 250 ps slew limit. The top of r16 passes every
-check of structure, function, equivalence, LVS, DRC and routing, and misses
-setup by 41.5 ps, hold by 21.5 ps, the clock slew and slew limits and its
-share of the static drop. The top of r20 missed setup by 48.7 ps at global
-route on the west port path, where the port's 355 ps input budget and the
-framing logic reached column 0 after the partition's 460 ps input budget.
-r21 adds the west station, a register stage in the top before column 0
-(FP4 latency 42, last row group 50). Its top, on the r20 partition views,
-routed clean in 1 h 38 min. After its threshold ECO, sign-off finds setup 1.8 ps short on one merge row gate enable, hold 27.4 ps
-short at FF on the reset and register stations, 18 slew pins, the clock
-slew limit and 0.21% of drop over the top's share, while the summed drop
-passes (run record r21_west_station). r22 rebuilds the top with repeaters
-on long clock nets, new bump sites and a buffer ECO for hold and slew on
-the routed database; its tree and global route are in its record
-(r22_clock_repeaters), and it has no sign-off run yet. `.ci/run` passed from a fresh clone of bc3084e
-with an empty HOME (40 min 16 s on 3 CPUs). What is open is listed in
+says PASS at sign-off. The top of r22, rebuilt with repeaters on long
+clock nets, new bump sites and 0.05 of M4 and M6 kept back at global route,
+meets setup (+9.3 ps) and hold (+2.6 ps) in both modes and the clock slew
+limit at sign-off after its threshold ECO. It still misses 19 slew pins,
+the top's 2% share of the static drop on VSS (2.0025%), and routing and LVS on one pair of
+nets whose markers the detailed route left (run record
+r22_clock_repeaters). `.ci/run` passed from a fresh clone of 09b2320 with
+an empty HOME (45 min on 3 CPUs). What is open is listed in
 `signoff/pending`; each run is described in `runs/`.
 
 ## Targets and results
@@ -50,21 +39,21 @@ from.
 | Last gathered row | at most 52 cycles | 50 (all rows in one bank) | bench, r21, 15fa069 |
 | Coverage, lines and branches | 90% at each level | 100% and 100% at both levels | r15, c3114c7 |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels | r16 sign-off (top); `make ci-function` with the bitonic sorter (both levels), 441e6d8 |
-| Setup, top (SS) | WNS >= 0 | -1.8 ps, 1 endpoint, after the threshold ECO | r21 sign-off without drc, 03c3241 |
-| Hold, top (FF) | WNS >= 0 | -27.4 ps, 34 endpoints; shift -17.1 ps, 33 | r21 sign-off without drc, 03c3241 |
-| Top LVS, DRC, routing | no violation | pass | r21 sign-off (lvs and drc in runs of their own), dc4d981 |
-| Top clock slew, slew | 60 ps at TT; 320 ps | 141.2 ps on 120 pins; 18 pins over, worst 430.9 ps | r21 sign-off without drc, 03c3241 |
+| Setup, top (SS) | WNS >= 0 | +9.3 ps after the threshold ECO | r22 sign-off without drc, bbd181d |
+| Hold, top (FF) | WNS >= 0 | +2.6 ps; shift +2.6 ps | r22 sign-off without drc, bbd181d |
+| Top LVS, DRC, routing | no violation | r22: 5 routing markers and 1 short between two nets (route_fix stopped); r21: pass | r22 sign-off without drc; r21 dc4d981 |
+| Top clock slew, slew | 60 ps at TT; 320 ps | 48.0 ps; 19 pins over, worst 371.2 ps | r22 sign-off without drc, bbd181d |
 | Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r21 sign-off, bab013d |
 | Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r21 sign-off, bab013d |
 | Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | none over, worst 249.9 ps at SS; 36.0 ps; 26.3 ps | r21 sign-off, bab013d |
 | Setup and hold, flat | met | func setup -5.8 ps at SS (3 endpoints), hold -27.4 ps at FF (175); shift hold -17.1 ps | r21 pair, extracted, `make check-flat-timing`, dc4d981 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
 | Clock skew across the hierarchy | at most 100 ps | 146.7 ps at SS, registers spread 106.7 ps | r21 pair, extracted, `make check-skew`, dc4d981 |
-| Static IR drop | 3% summed; top 2% | summed 2.62% (`make check-ir`); top 1.70% (VDD), 2.21% (VSS); partition 0.41% | r21 sign-off at both levels |
+| Static IR drop | 3% summed; top 2% | top 1.97% (VDD), 2.0025% (VSS); partition 0.41%; summed 2.62% in r21 (`make check-ir`) | r22 sign-off without drc; r21 at both levels |
 | SLVT share | at most 28% a level | 6.1% top (r16), 12.3% partition (r21) | r16 and r21 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
 | Partition cells | about 22,000 | 17,718 synthesized, 26,906 routed | r21 |
-| Top cells | about 17,000 | 52,464 routed | r21 |
+| Top cells | about 17,000 | 53,654 at global route | r22 |
 
 ## Closed and open
 
@@ -74,15 +63,13 @@ on the 192 nm grid with every partition pin routed (design review R4), the
 bitonic partial sorter of the requirements (design review D1, r15), and the
 partition's sign-off (r21).
 
-Open: the west port path, now ended at the west station, which has not been
-routed or timed flat, hold and slew at the top, three registers of the
-merge 70 to 110 ps late on a long clock leaf in r21's routed database (the
-tree step now moves such registers to a near leaf, 41.6 ps of spread in a
-trial of the tree stage), clock slew and skew across the hierarchy
-(the clock budget of the specification, section 6.1), the top's share of
-the static drop (a new grid is in the flow but not yet signed off), the
-north channel at 74% of its tracks against 60% (R7), and a signed-off top
-on the partition of the present RTL.
+Closed at the top by r22's sign-off: setup and hold in func and shift at
+every corner, and the clock slew and port skew limits.
+
+Open: the top's slew (19 pins) and VSS drop (2.0025% against 2%), one pair
+of nets with routing markers in r22, flat timing and skew across the
+hierarchy on the r22 pair, the port budgets measured flat (r16 figures),
+the north channel at 81% of its tracks against 60% (R7), and the release.
 
 Both levels repair their last setup and slew misses by threshold-voltage
 swaps on the routed database (`flow/common/vt_eco.tcl`): ASAP7's R, L and

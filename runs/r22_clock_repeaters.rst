@@ -176,3 +176,38 @@ gate enable, r16's class) and hold at FF +2.6 ps (``u_west.beat_data[644]``
 to ``u_part_4/act_in_data[132]``). In shift, setup passes with 519 ps and
 hold with +2.6 ps. levels passes with the partition's own PASS, power reads
 412.4 mW. The slack and clocks rows left ``signoff/pending``.
+
+
+8. Flat timing of the r22 pair
+==============================
+
+``make check-flat-timing check-skew`` on the routed r22 top after its
+threshold ECO and the r21 partition views, extracted at both levels
+(``CHECK_TOP_RESULTS=.../base_eco``, 2 threads on CPUs 12 to 14):
+
+::
+
+    flat timing  func   SS  setup  WNS     -88.9 ps  TNS       -432.3 ps      10 failing endpoints
+    flat timing  func   FF  hold   WNS      -8.6 ps  TNS       -223.5 ps      63 failing endpoints
+    flat timing  shift  SS  setup  WNS     519.0 ps  TNS          0.0 ps       0 failing endpoints
+    flat timing  shift  FF  hold   WNS      -8.6 ps  TNS       -223.5 ps      63 failing endpoints
+
+Hold inside ``u_part_4`` from the west station (``u_west.beat_data[644]``
+to ``g_act[1].data_q[4]``) misses by 8.6 ps flat, where the top alone reads
++2.6 ps at the partition pin (r21: -27.4 ps, 175 endpoints). The setup
+misses are new: ``u_fill.fill_data[322]`` reaches ``u_part_3``'s
+``fill_data[66]`` through ``place14300`` (BUFx3, 79.9 fF, 290.9 ps of slew)
+and 580.8 ps of wire and input buffering, where the top alone found the
+partition pin's setup met. The top's view of the partition pin does not
+show that wire's cost, so the top's ECO, which reads only top-level slack,
+does not find it either. Both classes are open.
+
+
+9. Bump sites swapped
+=====================
+
+With VDD offset in y instead of VSS (VSS rows from 16 um), ``signoff run
+--only power,ir`` on the r22 top after its threshold ECO read VDD 2.0527%
+at ``clkbuf_leaf_31_west_clk`` (5.2, 22.4) um, over the limit, so the
+committed sites stand (VSS 2.0025%, VDD 1.97%). The west strip needs more
+of the grid, not other sites.

@@ -64,7 +64,7 @@ OWN_CHECKS  = check-flat-timing check-skew check-slvt check-ir check-clock-pins 
 # reads the table that the hand-off writes, so it runs last.
 signoff:
 	$(MAKE) --no-print-directory part-views
-	$(MAKE) --no-print-directory top-buffer-eco
+	$(MAKE) --no-print-directory top-eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \

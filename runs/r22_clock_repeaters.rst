@@ -211,3 +211,32 @@ With VDD offset in y instead of VSS (VSS rows from 16 um), ``signoff run
 at ``clkbuf_leaf_31_west_clk`` (5.2, 22.4) um, over the limit, so the
 committed sites stand (VSS 2.0025%, VDD 1.97%). The west strip needs more
 of the grid, not other sites.
+
+
+10. Skew across the hierarchy
+=============================
+
+::
+
+    clock skew   func   SS  skew  110.9 ps (limit 100)  setup  110.9  hold   -0.8  spread   90.8 ps  FAIL
+    clock skew   func   FF  skew   76.4 ps (limit 100)  setup   76.4  hold  -68.2  spread   69.8 ps  PASS
+
+r21 read 146.7 ps at SS with a spread of 106.7 ps.
+
+
+11. Buffer ECO on r22
+=====================
+
+``route_eco.tcl`` ran by hand on the r22 top after its threshold ECO, with
+the settings of ``make top-buffer-eco`` and a hold target of 0 ps (hold is
+met at sign-off, and hold buffers in the west strip would add to its drop).
+It found the 19 slew misses, put in their repeaters, and routed 731 nets
+(711 of them beside the new cells) with every other wire held: 5,291
+markers after the first pass, 40 after the tenth. The second held route
+took the 40 markers' nets and neighbours (1,373 nets), ended on 40 markers
+and left more than 1,000 nets without wires, so the script stopped on its
+routed-design check. The guides of that second route are the likely cause:
+it calls the incremental global route again after a detailed route, which
+has not been shown to give guides there. The buffer ECO is therefore not
+yet part of ``make signoff``, and sign-off, the checks and the hand-off
+read the top after its threshold ECO (``base_eco``).

@@ -15,7 +15,7 @@ CHECK_TASKSET  = $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
 # Inputs
 # ----------------------------------------------------------------------------
 # The final outputs of both levels. Any of them can be set on the command line.
-CHECK_TOP_RESULTS  ?= $(PROJECT_DIR)/build/top/results/asap7/tkr_top/base_buffers
+CHECK_TOP_RESULTS  ?= $(PROJECT_DIR)/build/top/results/asap7/tkr_top/base_eco
 CHECK_PART_VIEWS   ?= $(PROJECT_DIR)/build/part/views
 
 CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v

@@ -13,7 +13,7 @@
 # with the names of the runs that made them for the manifest.
 HANDOFF_DIR         ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_LOGS        ?= $(PROJECT_DIR)/build/handoff_logs
-HANDOFF_TOP_RESULTS ?= $(TOP_BUFFER_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
 HANDOFF_PART_VIEWS  ?= $(TOP_ECO_VIEWS)
 HANDOFF_TOP_RUN     ?= unrecorded
 HANDOFF_PART_RUN    ?= unrecorded

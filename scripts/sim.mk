@@ -24,7 +24,7 @@ check-four-state:
 SCAN_PART_NETLIST ?= $(PROJECT_DIR)/build/part/views/tkr_part.v
 SCAN_PART_ODB     ?=
 SCAN_PART_CHAINS  ?= $(PROJECT_DIR)/build/part/results/asap7/tkr_part/base/scan_chains.txt
-SCAN_TOP_NETLIST  ?= $(PROJECT_DIR)/build/top/results/asap7/tkr_top/base_buffers/6_final.v
+SCAN_TOP_NETLIST  ?= $(PROJECT_DIR)/build/top/results/asap7/tkr_top/base_eco/6_final.v
 SCAN_TOP_ODB      ?=
 SCAN_TOP_CHAINS   ?= $(PROJECT_DIR)/build/top/results/asap7/tkr_top/base/scan_chains.txt
 

@@ -46,9 +46,9 @@ from.
 | Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r21 sign-off, bab013d |
 | Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r21 sign-off, bab013d |
 | Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | none over, worst 249.9 ps at SS; 36.0 ps; 26.3 ps | r21 sign-off, bab013d |
-| Setup and hold, flat | met | func setup -5.8 ps at SS (3 endpoints), hold -27.4 ps at FF (175); shift hold -17.1 ps | r21 pair, extracted, `make check-flat-timing`, dc4d981 |
+| Setup and hold, flat | met | func setup -88.9 ps at SS (10 endpoints, fill path into `u_part_3`), hold -8.6 ps at FF (63); shift setup +519.0 ps | r22 pair, extracted, `make check-flat-timing`, 93bc2b0 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
-| Clock skew across the hierarchy | at most 100 ps | 146.7 ps at SS, registers spread 106.7 ps | r21 pair, extracted, `make check-skew`, dc4d981 |
+| Clock skew across the hierarchy | at most 100 ps | 110.9 ps at SS, registers spread 90.8 ps; 76.4 ps at FF | r22 pair, extracted, `make check-skew`, 93bc2b0 |
 | Static IR drop | 3% summed; top 2% | top 1.97% (VDD), 2.0025% (VSS); partition 0.41%; summed 2.62% in r21 (`make check-ir`) | r22 sign-off without drc; r21 at both levels |
 | SLVT share | at most 28% a level | 6.1% top (r16), 12.3% partition (r21) | r16 and r21 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
@@ -78,7 +78,9 @@ follow (`flow/common/route_eco.tcl`): a repeater halfway along each wire
 whose far loads miss the slew limit or, at the top, whose resistance slows
 a failing path, and delay buffers beside each endpoint under the hold
 target at FF. Only the nets on the new buffers' pins and those of the cells
-beside them are routed again, while every other wire is held. The
+beside them are routed again, while every other wire is held. At the top
+this step stopped on r22 with nets left unrouted, and sign-off reads the
+top after its threshold-voltage ECO. The
 partition views give the registers' mean clock insertion at each corner
 (`tkr_part_CORNER.clock`), and the top balances its registers to it.
 
@@ -115,7 +117,7 @@ so a fresh checkout rebuilds only what changed.
 |---|---|
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the partition flow through global placement with its checks; `signoff run --early` at both levels; the top through placement on a stand-in view with the floorplan check and its bad inputs; the four-state simulation; every own check on its bad inputs |
 | `make part-views` | `tkr_part` to GDS with its threshold-voltage and slew ECOs and its views in `build/part/views` (Liberty, LEF, netlist, SPEF, GDS and the register insertion of each corner); with `PART_ECO=0` the views of the routed database before the ECOs |
-| `make top-buffer-eco` | `tkr_top` to GDS on the partition views, with its threshold-voltage and buffer ECOs on the routed database (12 threads, `TOP_CORES`); `make top-eco` stops after the threshold-voltage ECO |
+| `make top-eco` | `tkr_top` to GDS on the partition views, with its threshold-voltage ECO on the routed database (12 threads, `TOP_CORES`); `make top-buffer-eco` adds the buffer ECO, which stopped on r22 with nets left unrouted and is not yet read by sign-off |
 | `make top-final-views` | the routed `tkr_top` before its ECO, with the GDS of the partition views in `TOP_ECO_VIEWS` merged in (`build/top/results/asap7/tkr_top/base_views`) |
 | `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |
 | `make handoff` | the hand-off views and their manifest in `build/handoff`, from the final results or those named in `HANDOFF_TOP_RESULTS` and `HANDOFF_PART_VIEWS`; `make handoff-bad` runs its checks on bad inputs |

@@ -54,6 +54,10 @@ r20     ``tkr_top``  balanced to the partition, -48.7    -293.0     +11.1   0   
 r21     ``tkr_part`` slew ECO, views, sign-off  +7.7     0          +1.9    0         0     3,614         r21_part_slew
 r21     ``tkr_top``  west station, routed,     -19.3    -56.3      -27.4   0         n/a   7,040         r21_west_station
                      extracted
+r22     ``tkr_top``  clock repeaters, global    +13.7    0          +14.4   0         n/a   7,130         r22_clock_repeaters
+                     route
+r22     ``tkr_top``  routed, threshold ECO,     +9.3     0          +2.6    0         5     n/a           r22_clock_repeaters
+                     sign-off
 ======= ============ ========================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a
@@ -76,4 +80,6 @@ sign-off's on the routed partition before its ECO. Those of r19 are the flow's
 final report on the routed partition before its ECO, extracted (sign-off
 read -11.3 ps and hold met), and the top's flow figures at global route.
 Those of r21 are sign-off's on the partition after its slew ECO, and the
-top's flow figures on the routed, extracted database before its ECO.
+top's flow figures on the routed, extracted database before its ECO. Those of r22 are the flow's at global route, and sign-off's on the
+routed top after its threshold ECO (5 routing markers left by the detailed
+route).

@@ -11,7 +11,7 @@ top `tkr_top`.
 
 <img src="doc/img/tkr_top_route.png" width="320" alt="tkr_top routed">
 
-`tkr_top` routed (run r21): eight copies of `tkr_part` in two rows, the
+`tkr_top` routed (run r22): eight copies of `tkr_part` in two rows, the
 channels between them, the west strip with the west station and the top's
 own column on the east side.
 

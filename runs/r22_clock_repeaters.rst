@@ -240,3 +240,13 @@ it calls the incremental global route again after a detailed route, which
 has not been shown to give guides there. The buffer ECO is therefore not
 yet part of ``make signoff``, and sign-off, the checks and the hand-off
 read the top after its threshold ECO (``base_eco``).
+
+
+12. Own checks
+==============
+
+``make check-ir`` with the r22 top's sign-off report and the partition's
+r21 report sums 2.41% against 3% (top 2.00%, partition 0.41%) and passes.
+``make check-slvt`` on the partition netlist and the r22 top netlist after
+its threshold ECO reads 6.3% at the top and 12.3% in the partition, under
+28%, and passes.

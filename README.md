@@ -49,8 +49,8 @@ from.
 | Setup and hold, flat | met | func setup -88.9 ps at SS (10 endpoints, fill path into `u_part_3`), hold -8.6 ps at FF (63); shift setup +519.0 ps | r22 pair, extracted, `make check-flat-timing`, 93bc2b0 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
 | Clock skew across the hierarchy | at most 100 ps | 110.9 ps at SS, registers spread 90.8 ps; 76.4 ps at FF | r22 pair, extracted, `make check-skew`, 93bc2b0 |
-| Static IR drop | 3% summed; top 2% | top 1.97% (VDD), 2.0025% (VSS); partition 0.41%; summed 2.62% in r21 (`make check-ir`) | r22 sign-off without drc; r21 at both levels |
-| SLVT share | at most 28% a level | 6.1% top (r16), 12.3% partition (r21) | r16 and r21 |
+| Static IR drop | 3% summed; top 2% | summed 2.41% (`make check-ir`); top 1.97% (VDD), 2.0025% (VSS); partition 0.41% | r22 top and r21 partition sign-off, fb6f4e5 |
+| SLVT share | at most 28% a level | 6.3% top, 12.3% partition | r22 top after its threshold ECO and r21 partition, `make check-slvt`, fb6f4e5 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
 | Partition cells | about 22,000 | 17,718 synthesized, 26,906 routed | r21 |
 | Top cells | about 17,000 | 53,654 at global route | r22 |

@@ -250,3 +250,6 @@ r21 report sums 2.41% against 3% (top 2.00%, partition 0.41%) and passes.
 ``make check-slvt`` on the partition netlist and the r22 top netlist after
 its threshold ECO reads 6.3% at the top and 12.3% in the partition, under
 28%, and passes.
+``make check-scan-shift`` on the partition netlist and the r22 top netlist
+after its threshold ECO passed through all 18 chains ("PASS part, 2 chains,
+63 s" and "PASS top, 18 chains, 410 s"; 4,183 flops on each top chain).

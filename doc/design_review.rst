@@ -136,9 +136,11 @@ the following table.
        edge 39 leaves the receiver with a row set and no side tile, so every
        later token is paired with the previous token's rows.
      - serious
-     - ``fp4_flush`` is high while the internal reset is asserted. The
-       receiver drops partial FP4 tokens and partial row sets on it and
-       restarts the pairing, and every token not fully output is lost.
+     - ``fp4_flush`` is high while the internal reset is asserted, and every
+       token not fully output is lost. On ``fp4_flush`` the receiver drops
+       what it holds of lost tokens, the row set of this case included, and
+       pairs row sets with side tiles anew (*Tirano-TKR interface*,
+       section 7).
      - test=reset_mid
      - in place
    * - C2

@@ -181,19 +181,17 @@ no separate latency setting.
 low. Its minimum low time is 4 cycles of ``clk``. The block times the wire
 from the pin to the first synchronizer stage within one period
 (888.889 ps) and makes no hold check on it. ``fp4_flush`` on the east edge
-is high exactly while the internal reset is asserted. It rises after the
-fourth rising edge of ``clk`` at which ``rst_n`` is low and falls after the
-fourth at which it is high again, and with ``test_mode`` = 1 it follows
-``rst_n`` after two edges.
+is high exactly while the internal reset is asserted. It is ``rst_n``
+inverted and delayed by four rising edges of ``clk``, or two with
+``test_mode`` = 1.
 
-A reset loses every token that was not fully output, that is its remaining
-FP4 beats, its side tile and its rows. The matrix engine must therefore drop
-partial FP4 tokens and partial row sets on ``fp4_flush`` and restart the
-pairing of row sets with side tiles. Weight rows survive a reset. The block
+A reset can lose a token whose side tile and rows have already left. On
+``fp4_flush`` the matrix engine must therefore apply the receiver rule of
+*Tirano-TKR interface*, section 7, which gives what it drops and how it pairs
+row sets with side tiles afterwards. Weight rows survive a reset. The block
 comes out of reset stopped in run mode with k = 16 and LENGTH = 4096, and
-``act_ready`` rises only after a START. The full behaviour is given in
-*Tirano-TKR interface*, section 7, and the reset structure in *Tirano-TKR
-specification*, section 7.
+``act_ready`` rises only after a START. The reset structure is described in
+*Tirano-TKR specification*, section 7.
 
 
 5 Scan

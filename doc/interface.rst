@@ -64,7 +64,7 @@ Port               Dir    Width   Description
 ================== ====== ======= ==============================================
 ``fp4_valid``      out    1       FP4 beat valid
 ``fp4_last``       out    1       Last FP4 beat of a token
-``fp4_flush``      out    1       Internal reset asserted, drop partial output
+``fp4_flush``      out    1       Internal reset asserted, drop lost tokens
 ``fp4_data``       out    256     64 FP4 elements, channel i at [4i+3:4i]
 ``fp4_scale``      out    64      Scale of partition p's block at [8p+7:8p]
 ``side_valid``     out    1       Side tile valid, one cycle per token
@@ -151,17 +151,19 @@ Selection slot s goes to lane s mod 4 of row group s / 4. In each group
 ``row_valid[l]`` is 1 when slot 4g + l < k. ``row_last`` marks the group that
 holds slot k-1. A token's groups leave in order, one group per cycle at most.
 The row groups of a token can leave before or after its side tile, so the
-n-th row set (ended by ``row_last``) belongs to the n-th side tile.
+n-th row set (ended by ``row_last``) after a reset belongs to the n-th side
+tile after it (section 7).
 
 2.5 Output zero rule
 --------------------
 
 Every east output is zero in a cycle in which its valid is low: ``fp4_data``,
 ``fp4_scale`` and ``fp4_last`` when ``fp4_valid`` is low, every ``side_*``
-output when ``side_valid`` is low, and ``row_data`` and ``row_last`` when
-``row_valid`` is 0. ``reg_error`` and ``reg_rdata`` are zero when ``reg_ack``
-is low. These rules hold in every cycle from the first cycle of ``fp4_flush``
-on, including idle cycles and cycles in reset.
+output when ``side_valid`` is low, ``row_data[128l+127:128l]`` when
+``row_valid[l]`` is 0, and ``row_last`` when ``row_valid`` is 0.
+``reg_error`` and ``reg_rdata`` are zero when ``reg_ack`` is low. These rules
+hold in every cycle from the first cycle of ``fp4_flush`` on, including idle
+cycles and cycles in reset.
 
 
 3 Activation stream
@@ -225,13 +227,13 @@ accepted the broken beat.
 The east outputs of a token appear at fixed edges after its edge 0, as the
 following table gives.
 
-=========================================== =================================
-Output                                      Edge
-=========================================== =================================
-FP4 beat b                                  after edge 42 + b
-Side tile (one cycle)                       after edge 42
-Row group g                                 after edge t_g + 7
-=========================================== =================================
+====================== ==================================================================
+Output                 Edge
+====================== ==================================================================
+FP4 beat b             after edge 42 + b
+Side tile (one cycle)  after edge 42
+Row group g            after edge t_g + 7, or one edge after group g - 1 if that is later
+====================== ==================================================================
 
 The FP4 latency is 42 cycles for every token, k and length. FP4 beats of
 consecutive tokens follow each other without a gap when the tokens do, so
@@ -258,12 +260,14 @@ edge of the group with ``row_last`` (at most 50).
 
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable and holds them until ``reg_ack``. ``reg_ack`` is high for
-exactly one cycle, at least one cycle after ``reg_req`` rises and no more than
-8 cycles after it outside reset. ``reg_error`` and ``reg_rdata`` are valid in
-that cycle. The transfer completes at the edge where ``reg_req`` and
-``reg_ack`` are both high, and the host may present the next request in the
-following cycle. ``reg_rdata`` holds the register value on a read that is not
-refused, and is zero on every write and every refused transfer.
+exactly one cycle, at least one cycle after the request is presented and no
+more than 8 cycles after it, or after ``fp4_flush`` falls for a request held
+across a reset. ``reg_error`` and ``reg_rdata`` are valid in that cycle. The
+transfer completes at the edge where ``reg_req`` and ``reg_ack`` are both
+high, and the host may present the next request in the following cycle.
+``reg_rdata`` holds the register value on a read that is not refused, and is
+zero on every write and every refused transfer. A read returns the register
+as it stood in one cycle between the request and ``reg_ack``.
 
 5.2 Register map
 ----------------
@@ -284,7 +288,8 @@ Address Name     Access     Reset    Fields
 
 STATUS.RUNNING is 1 while the west cluster is in SYNC, FRAMED or PAD, and
 STATUS.LOAD_READY reads ``wfill_ready``. Unused bits read 0. Writing 1 to
-ERRORS bit 0 clears the framing error, and the other bits are ignored.
+ERRORS bit 0 clears the framing error (section 8), and the other bits are
+ignored.
 
 5.3 Errors
 ----------
@@ -330,32 +335,34 @@ A START is accepted only while STATUS.STOPPED is 1. When it completes at edge
 t, MODE is set to run, STATUS.STOPPED is 0 from the next transfer on, and
 ``wfill_ready`` is low after edge t. A fill row accepted at edge t or earlier
 is written before ``act_ready`` rises. The west cluster then enters SYNC and
-``act_ready`` rises after an edge between t + 1 and t + 16. A beat offered in
-the first cycle in which ``act_ready`` is high is accepted.
+``act_ready`` rises after an edge between t + 1 and t + 16, unless a STOP
+reaches the west cluster at or before that edge, and then it stays low
+(section 6.1). A beat offered in the first cycle in which ``act_ready`` is
+high is accepted.
 
 6.3 Load mode
 -------------
 
 ``wfill_ready`` is high while STATUS.STOPPED is 1 and MODE is 1 (load), outside
 reset. It rises no later than 4 cycles after a MODE write of 1 completes, and
-falls after the edge at which a START completes. A row is accepted at an edge
-where ``wfill_valid`` and ``wfill_ready`` are both high, and is written as the
-weight row of channel c = ``wfill_addr``: partition c[5:3], bank c[0], row
-{c[11:6], c[2:1]}. Rows are written in the order accepted, one per cycle at
-most. A row can be read by the gather of any token that starts after the
-next START.
+falls after the edge at which a START or a MODE write of 0 completes. A row
+is accepted at an edge where ``wfill_valid`` and ``wfill_ready`` are both
+high, and is written as the weight row of channel c = ``wfill_addr``:
+partition c[5:3], bank c[0], row {c[11:6], c[2:1]}. Rows are written in the
+order accepted, one per cycle at most. A row can be read by the gather of any
+token that starts after the next START.
 
 The following table gives STATUS over a stop, load and start sequence.
 
-=============================== ========= ========= ============
-Phase                           STOPPED   RUNNING   LOAD_READY
-=============================== ========= ========= ============
-Running                         0         1         0
-Stopping, after ``act_ready``   0         0         0
-Stopped, MODE = run             1         0         0
-Stopped, MODE = load            1         0         1
-After START                     0         1         0
-=============================== ========= ========= ============
+========================================= ========= ========= ============
+Phase                                     STOPPED   RUNNING   LOAD_READY
+========================================= ========= ========= ============
+Running                                   0         1         0
+Stopping, after ``act_ready``             0         0         0
+Stopped, MODE = run                       1         0         0
+Stopped, MODE = load                      1         0         1
+After START, until ``act_ready`` rises    0         0         0
+========================================= ========= ========= ============
 
 
 7 Reset
@@ -363,12 +370,12 @@ After START                     0         1         0
 
 ``rst_n`` is asynchronous and active low, and ``clk`` runs during reset. Its
 minimum low time is 4 cycles of ``clk``. The internal reset follows ``rst_n``
-through a two-stage synchronizer and two register stages. ``fp4_flush`` is
-high exactly while the internal reset is asserted. It rises after the fourth
-rising edge of ``clk`` at which ``rst_n`` is low, and falls after the fourth
-edge at which ``rst_n`` is high again. An edge too close to a change of
-``rst_n`` may or may not count. With ``test_mode`` = 1 the synchronizer is
-bypassed, and ``fp4_flush`` follows ``rst_n`` after two edges.
+through a two-stage synchronizer and two register stages, and ``fp4_flush`` is
+high exactly while it is asserted. With ``test_mode`` = 1 the synchronizer is
+bypassed. ``fp4_flush`` is ``rst_n`` inverted and delayed by four rising
+edges of ``clk``, or two with ``test_mode`` = 1, so a high time of ``rst_n``
+shorter than four cycles lowers it for as many cycles. An edge too close to a
+change of ``rst_n`` may or may not count.
 
 In every cycle in which ``fp4_flush`` is high, ``act_ready``, ``wfill_ready``
 and ``reg_ack`` are low and every other east output is zero. While ``rst_n``
@@ -377,16 +384,18 @@ outputs of a token in progress may continue.
 
 The internal reset loads every register with its reset value. After it, the
 unit is stopped in run mode with k = 16, LENGTH = 4096 and ERRORS = 0, and
-``act_ready`` and ``wfill_ready`` are low. Weight rows survive. Every token
-that was not fully output is lost: its remaining FP4 beats, its side tile and
-its rows are not sent. On ``fp4_flush`` the receiver drops partial FP4 tokens
-and partial row sets, and restarts the pairing of row sets with side tiles.
+``act_ready`` and ``wfill_ready`` are low. Weight rows survive. A token is
+lost unless its last FP4 beat has left before ``fp4_flush`` rises. On
+``fp4_flush`` the receiver drops every FP4 token that it has not received
+whole, with the side tile that came with its beat 0, and every row set that
+is partial or not paired with a side tile that it keeps, and pairs row sets
+with side tiles anew from there.
 
 In the first cycle after ``fp4_flush`` falls a register request may be
 presented, and it is answered. A request held across the reset is answered
-after it, on the reset state. ``act_ready`` rises only after a START. A token
-that was interrupted upstream and goes on after the START is dropped in SYNC
-until the next beat with ``act_first``.
+after it, on the reset state (section 5.1). ``act_ready`` rises only after a
+START. A token that was interrupted upstream and goes on after the START is
+dropped in SYNC until the next beat with ``act_first``.
 
 
 8 Requests on one resource
@@ -407,8 +416,10 @@ Write as STOPPED rises             The register block judges a write when it ans
                                    write completing within two cycles of STOPPED rising may
                                    be accepted or refused, as ``reg_error`` shows. A write
                                    after a read of STOPPED = 1 is accepted
-Framing error against its clear    A framing error detected in the cycle of a clearing write
-                                   to ERRORS stays set
+Framing error against its clear    A read of ERRORS that completes at edge w returns, and a
+                                   write of 1 that completes at edge w clears, the framing
+                                   errors of beats accepted up to edge w - 4. An error of a
+                                   beat accepted later stays set
 STOP against STOP or stopped       No effect, and not refused
 Fill against run                   Rows are accepted only while stopped in load mode. A
                                    START drains every accepted row before ``act_ready``
@@ -419,7 +430,8 @@ Gather reads to one bank           One read per bank per cycle. A conflicting sl
 Ring read against write            Never the same entry, because the readback of a beat comes
                                    at least 101 - B cycles before its entry is written again
 Reset against the stream           Beats accepted before ``fp4_flush`` rises belong to a
-                                   token that is lost unless it was fully output
+                                   token that is lost unless its last FP4 beat has left
+                                   before ``fp4_flush`` rises (section 7)
 Reset against the register port    A transfer completed before ``fp4_flush`` rises has its
                                    effect until the reset loads the reset values. A request
                                    still open is answered after the reset

@@ -119,7 +119,7 @@ next rows in selection order, up to four and from distinct banks, and stops a
 cycle's issue at the first bank conflict. The 16 bank read buses meet at a
 16 x 4 crossbar at the east edge, which places the row of selection slot s on
 lane s mod 4 of row group s / 4. A group leaves when all its rows are
-present.
+present, one group per cycle at most.
 
 The register block serves the 32-bit request and acknowledge port and owns
 the stop and start handshake. The fill path carries weight rows from the
@@ -258,9 +258,9 @@ the signal is loaded at edge e. The edges are given in the following table.
 Steps marked internal are planned inside a level, and the others are fixed
 by the ports or by the partition timing of section 2.2.
 
-============================================================ ================== =======
-Step                                                         Edge               Limit
-============================================================ ================== =======
+============================================================ ===================== =======
+Step                                                         Edge                  Limit
+============================================================ ===================== =======
 Last beat registered in the west station                     0
 Last beat registered in column c                             c + 1
 Groups of four lanes sorted (internal)                       c + 2
@@ -274,10 +274,10 @@ Counts registered in every partition                         29
 Column c reads beat b from the ring                          29 + c + b
 Scale of the first block, column c (internal)                35 + c
 Column c drives FP4 beat b on ``fp4_out`` slot 0             38 + c + b
-FP4 beat b at the east ports, side tile with beat 0          42 + b             44
+FP4 beat b at the east ports, side tile with beat 0          42 + b                44
 Gather issue cycles                                          28 to at most 43
-Row group at the east ports                                  issue + 7, <= 50   52
-============================================================ ================== =======
+Row group at the east ports                                  issue + 7 or 8, <= 50 52
+============================================================ ===================== =======
 
 3.2 Lists and merge
 -------------------
@@ -311,8 +311,9 @@ a cycle and at most four rows issue a cycle, so the 16 rows of k = 16 take
 between 4 cycles (distinct banks, last issue 31, last group 38) and 16 cycles
 (one bank, last issue 43, last group 50). The last row group therefore leaves
 at most 50 cycles after edge 0, 2 cycles under the limit of 52. A group
-leaves when all its rows are present, and no issue cycle completes two
-groups, because it would need five rows.
+leaves when all its rows are present, with one exception. A partial last
+group completed at the issue edge of the group before it leaves one cycle
+after that group.
 
 3.5 Ring overwrite margin
 -------------------------
@@ -666,7 +667,8 @@ asynchronous reset. The enable of every clock gate that serves a reset
 register is asserted during reset. SRAM contents survive a reset, and every
 token not fully output is lost. ``act_ready``, ``wfill_ready`` and ``reg_ack``
 are low while the internal reset is asserted, and rise only after the last
-stage is released. ``fp4_flush`` tells the receiver to drop partial output.
+stage is released. ``fp4_flush`` tells the receiver to drop the output of
+lost tokens.
 
 The minimum low time of ``rst_n`` is 4 cycles of ``clk``, with the clock
 running. The synchronizer can sample an asynchronous fall one cycle late, so

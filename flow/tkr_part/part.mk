@@ -98,11 +98,11 @@ part-route: part-grt
 	    --output $(PART_RESULTS)/5_route.odb -- \
 	    $(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call PART_STAGE,route_fix,route) \
-	    --input flow/common/route_fix.tcl flow/common/split_ends.tcl --setting "$(ROUTE_FIX_END_ITERATION) $(ROUTE_FIX_CHECK_MARGIN)" \
+	    --input flow/common/route_fix.tcl flow/common/held_route.tcl flow/common/split_ends.tcl \
+	    --setting "$(ROUTE_FIX_SETTINGS)" \
 	    --output $(PART_LOGS)/5_4_route_fix.log -- \
 	    $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_fix.tcl \
-	        ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) \
-	        ROUTE_FIX_CHECK_MARGIN=$(ROUTE_FIX_CHECK_MARGIN) RUN_LOG_NAME_STEM=5_4_route_fix
+	        $(ROUTE_FIX_SETTINGS) RUN_LOG_NAME_STEM=5_4_route_fix
 	$(PYTHON) flow/common/check_route.py route $(PART_LOGS)/5_4_route_fix.log
 
 # Fill, extraction, the final netlist and the GDS. The report reads the
@@ -164,7 +164,7 @@ PART_SLEW_SETTINGS = ROUTE_ECO_BUFFER=BUFx4_ASAP7_75t_L ROUTE_ECO_MAX_MOVE=5 ROU
 
 part-slew: part-eco
 	$(call PART_STAGE,slew,report_eco) \
-	    --input flow/common/route_eco.tcl flow/common/eco_checks.tcl $(PART_FLOW)/fastroute.tcl \
+	    --input flow/common/route_eco.tcl flow/common/eco_checks.tcl flow/common/held_route.tcl $(PART_FLOW)/fastroute.tcl \
 	    --setting "$(PART_SLEW_SETTINGS)" \
 	    --output $(PART_SLEW_RESULTS)/6_1_fill.odb -- \
 	    $(PART_SLEW_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl \
@@ -190,9 +190,13 @@ part-slew: part-eco
 # Each Liberty view is written in a session with only its own corner loaded.
 PART_VIEWS = $(PART_WORK)/views
 
+# Slews of the view's inputs in ps: the data inputs' fastest for hold and
+# their limit for setup, and the clock's from the top's tree
+PART_VIEW_SETTINGS = VIEW_INPUT_SLEW_MIN=10 VIEW_INPUT_SLEW_MAX=100 VIEW_CLOCK_SLEW=40
+
 # $(call part_view,SOURCE,CORNER,ABSTRACT,SPEF,RESULTS) writes one corner's
 # view of SOURCE.odb in RESULTS.
-part_view = $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(PART_FLOW)/views.tcl \
+part_view = $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(PART_FLOW)/views.tcl $(PART_VIEW_SETTINGS) \
             CORNERS=$(2) VIEW_SOURCE=$(1) VIEW_DIR=$(PART_VIEWS) \
             VIEW_ABSTRACT=$(3) VIEW_SPEF=$(4) VIEW_RESULTS=$(or $(5),$(PART_RESULTS)) \
             RUN_LOG_NAME_STEM=views_$(1)_$(2)

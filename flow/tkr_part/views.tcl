@@ -79,11 +79,53 @@ if {$::clock_tree_built} {
 }
 
 # ----------------------------------------------------------------------------
+# Input slews
+# ----------------------------------------------------------------------------
+# The SDC's driving cells would add their own delay to every input arc of
+# the view, on top of the top's real driver, which hid hold misses at the
+# partition pins. The view's inputs take slews instead: the fastest that a
+# top driver beside the pin gives for hold, and the slew limit that the view
+# puts on each data input for setup. The clock pin takes the top tree's slew.
+set input_slew_min $::env(VIEW_INPUT_SLEW_MIN)
+set input_slew_max $::env(VIEW_INPUT_SLEW_MAX)
+set data_inputs [all_inputs -no_clocks]
+set_input_transition -min $input_slew_min $data_inputs
+set_input_transition -max $input_slew_max $data_inputs
+set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports clk]
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 write_timing_model -library_name tkr_part_$corner -cell_name tkr_part \
     $views/tkr_part_$corner.lib
-puts "views.tcl: $views/tkr_part_$corner.lib from $source.odb"
+
+# write_timing_model gives no input a slew limit, so the top would drive a
+# pin slower than the view's setup arcs assume. Each data input of the view
+# takes the limit that its arcs were written at.
+set view_file $views/tkr_part_$corner.lib
+set stream [open $view_file]
+set text [read $stream]
+close $stream
+set limited 0
+set lines {}
+set group ""
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name]} {
+        set group $name
+    }
+    lappend lines $line
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $group ne "clk"} {
+        lappend lines "${indent}max_transition : $input_slew_max;"
+        incr limited
+    }
+}
+if {!$limited} {
+    error "views.tcl: no input pin found in $view_file"
+}
+set stream [open $view_file w]
+puts -nonewline $stream [join $lines "\n"]
+close $stream
+puts "views.tcl: $view_file from $source.odb, $limited input groups limited to $input_slew_max ps"
 
 if {$::env(VIEW_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $views/tkr_part.lef

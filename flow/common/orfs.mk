@@ -18,10 +18,15 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(ASAP7_DONT_USE)'
 
-# Search-and-repair passes of the reroute after detailed routing
-# (route_fix.tcl)
-ROUTE_FIX_END_ITERATION ?= 20
-ROUTE_FIX_CHECK_MARGIN  ?= 2.0
+# Reroute after detailed routing (route_fix.tcl): search-and-repair
+# passes, the box of the fresh check and the reach of the neighbour nets
+# routed again, in um
+ROUTE_FIX_END_ITERATION   ?= 20
+ROUTE_FIX_CHECK_MARGIN    ?= 2.0
+ROUTE_FIX_NEIGHBOUR_RADIUS ?= 2.0
+ROUTE_FIX_SETTINGS = ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) \
+                     ROUTE_FIX_CHECK_MARGIN=$(ROUTE_FIX_CHECK_MARGIN) \
+                     ROUTE_FIX_NEIGHBOUR_RADIUS=$(ROUTE_FIX_NEIGHBOUR_RADIUS)
 
 # $(call stage,STAMPS,NAME,AFTER) starts the stage runner.
 stage = $(PYTHON) $(PROJECT_DIR)/flow/common/stage.py \

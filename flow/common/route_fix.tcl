@@ -10,12 +10,15 @@
 # does not find is listed and left: r12's partition ended on one M3 spacing
 # marker between VDD and a gated clock net that a fresh check of the whole
 # block did not report. Each signal net named by a marker that is found
-# again loses its non-default rule and its wires, and is routed again on the
-# routed database, whose first pass reworks the whole block. The database
-# before the fix is kept beside it. Sign-off's routing check judges the
-# result either way.
+# again loses its non-default rule and its wires, together with the nets of
+# the cells within ROUTE_FIX_NEIGHBOUR_RADIUS um of the marker, and only
+# those nets are routed again, with every other wire held. A reroute of the
+# whole routed top had 1,746 markers after 48 min for the 5 that it was to
+# fix. The database before the fix is kept beside it. Sign-off's routing
+# check judges the result either way.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] held_route.tcl]
 set routed $::env(RESULTS_DIR)/5_route.odb
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 read_db $routed
@@ -56,6 +59,7 @@ proc route_fix_markers {path} {
 set markers [route_fix_markers $report]
 set margin $::env(ROUTE_FIX_CHECK_MARGIN)
 set nets {}
+set found_boxes {}
 set found 0
 set index 0
 foreach marker $markers {
@@ -72,6 +76,7 @@ foreach marker $markers {
         continue
     }
     incr found
+    lappend found_boxes [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
     foreach name [dict get $marker nets] {
         # The report escapes brackets as the database does.
         set net [$block findNet $name]
@@ -94,6 +99,10 @@ if {![dict size $nets]} {
     error "route_fix.tcl: the markers found again name no signal net"
 }
 
+set radius [ord::microns_to_dbu $::env(ROUTE_FIX_NEIGHBOUR_RADIUS)]
+set nets [dict merge [nets_near $found_boxes $radius {}] $nets]
+puts "route_fix.tcl: [dict size $nets] nets routed again with their neighbours"
+
 file copy -force $routed $::env(RESULTS_DIR)/5_route_before_fix.odb
 remove_fillers
 global_route -start_incremental
@@ -112,11 +121,10 @@ global_route -end_incremental
 source [file join [file dirname [info script]] split_ends.tcl]
 remove_split_ends
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt \
-    -droute_end_iter $::env(ROUTE_FIX_END_ITERATION) -verbose 1
-if {![design_is_routed -verbose]} {
-    error "route_fix.tcl: nets are left unrouted"
-}
+set left [held_route $nets $::env(REPORTS_DIR)/5_route_fix_drc.rpt $::env(ROUTE_FIX_END_ITERATION) \
+    $::env(RESULTS_DIR)/5_route_fix_unrouted.odb]
+# check_route.py reads the count from this line
+puts "route_fix.tcl: Number of violations = $left"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

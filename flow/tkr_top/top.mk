@@ -119,11 +119,11 @@ top-route: top-grt
 	    --output $(TOP_RESULTS)/5_route.odb -- \
 	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call TOP_STAGE,route_fix,route) \
-	    --input flow/common/route_fix.tcl flow/common/split_ends.tcl --setting "$(ROUTE_FIX_END_ITERATION) $(ROUTE_FIX_CHECK_MARGIN)" \
+	    --input flow/common/route_fix.tcl flow/common/held_route.tcl flow/common/split_ends.tcl \
+	    --setting "$(ROUTE_FIX_SETTINGS)" \
 	    --output $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VARIANT)/5_4_route_fix.log -- \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_fix.tcl \
-	        ROUTE_FIX_END_ITERATION=$(ROUTE_FIX_END_ITERATION) \
-	        ROUTE_FIX_CHECK_MARGIN=$(ROUTE_FIX_CHECK_MARGIN) RUN_LOG_NAME_STEM=5_4_route_fix
+	        $(ROUTE_FIX_SETTINGS) RUN_LOG_NAME_STEM=5_4_route_fix
 	$(PYTHON) flow/common/check_route.py route $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_VARIANT)/5_4_route_fix.log
 
 top-final: top-route
@@ -155,7 +155,10 @@ TOP_ECO_BASE     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
 TOP_ECO_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
                    $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_ECO_VARIANT)) \
                    NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
-TOP_ECO_SETTINGS = VT_ECO_SETUP_TARGET=5 VT_ECO_HOLD_TARGET=3 VT_ECO_HOLD_GUARD=15
+# Hold across a partition pin reads several ps worse flat than at the top,
+# where the partition is its view (r22: -8.6 against +2.6 ps), so the top
+# keeps 10 ps.
+TOP_ECO_SETTINGS = VT_ECO_SETUP_TARGET=5 VT_ECO_HOLD_TARGET=10 VT_ECO_HOLD_GUARD=15
 
 top-eco: top-final
 	$(call TOP_STAGE,eco,final) \
@@ -191,7 +194,7 @@ TOP_BUFFER_SETTINGS = ROUTE_ECO_BUFFER=BUFx4_ASAP7_75t_L ROUTE_ECO_MAX_MOVE=10 R
 
 top-buffer-eco: top-eco
 	$(call TOP_STAGE,buffer_eco,report_eco) \
-	    --input flow/common/route_eco.tcl flow/common/eco_checks.tcl $(TOP_FLOW)/global_route.tcl \
+	    --input flow/common/route_eco.tcl flow/common/eco_checks.tcl flow/common/held_route.tcl $(TOP_FLOW)/global_route.tcl \
 	    --setting "$(TOP_BUFFER_SETTINGS)" \
 	    --output $(TOP_BUFFER_RESULTS)/6_1_fill.odb -- \
 	    $(TOP_BUFFER_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl \

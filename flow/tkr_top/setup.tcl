@@ -56,7 +56,7 @@ set m5_pitch             5.4
 set m6_width             0.288
 set m6_spacing           0.096
 set m6_pitch             10.8
-set m6_partition_step    4
+set m6_partition_step    2
 set m7_width             0.544
 set m7_spacing           0.256
 set m7_pitch             10.8

@@ -65,9 +65,9 @@ check-skew:
 	echo "---- clock skew"; cat $(CHECK_OUT)/skew/*/summary.txt 2>/dev/null; \
 	exit $$status
 
-# Mode func, the latest arrivals at SS and the earliest at FF. The scan ports
-# carry the same budgets in shift, but in func scan_en is held and the scan
-# inputs from the top's ports are false, so those are listed as untimed.
+# Mode func, the latest arrivals at SS and the earliest at SS and FF. The scan
+# ports carry the same budgets in shift, but in func scan_en is held and the
+# scan inputs from the top's ports are false, so those are listed as untimed.
 check-flat-budgets:
 	@rm -rf $(CHECK_OUT)/budgets
 	@set -o pipefail; status=0; \

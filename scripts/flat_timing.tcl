@@ -192,31 +192,36 @@ puts "flat_timing: $mode $corner, [llength $copies] copies of tkr_part,\
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# Setup is judged at SS and hold at FF
+# Setup is judged at SS, and hold at SS and FF
 if {$check eq "timing"} {
-    set side [dict get {SS max FF min} $corner]
-    set kind [dict get {SS setup FF hold} $corner]
+    set summaries {}
+    set verdicts {}
+    foreach kind [dict get {SS {setup hold} FF {hold}} $corner] {
+        set side [dict get {setup max hold min} $kind]
 
-    if {![llength [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]]} {
-        error "flat_timing: no timed $kind path"
+        if {![llength [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]]} {
+            error "flat_timing: no timed $kind path"
+        }
+        set ends [sta::find_timing_paths -path_delay $side -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0]
+        set failing 0
+        foreach end $ends {
+            if {[get_property $end slack] < 0} { incr failing }
+        }
+        set wns [worst_slack -$side]
+        set tns [total_negative_slack -$side]
+        lappend verdicts [expr {$wns < 0 ? "FAIL" : "PASS"}]
+
+        report_checks -path_delay $side -group_path_count 5 -sort_by_slack \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/${kind}_paths.txt
+        puts "Worst five $kind paths of each group (full paths in $out/${kind}_paths.txt)"
+        report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format end -digits 1
+
+        lappend summaries [format "flat timing  %-5s  %-2s  %-5s  WNS %9.1f ps  TNS %12.1f ps  %6d failing endpoints  %5d stopped registers  %s" \
+                           $mode $corner $kind $wns $tns $failing [dict size $stopped] [lindex $verdicts end]]
     }
-    set ends [sta::find_timing_paths -path_delay $side -group_path_count 1000000 \
-                  -endpoint_path_count 1 -slack_max 0]
-    set failing 0
-    foreach end $ends {
-        if {[get_property $end slack] < 0} { incr failing }
-    }
-    set wns [worst_slack -$side]
-    set tns [total_negative_slack -$side]
-    set verdict [expr {$wns < 0 ? "FAIL" : "PASS"}]
-
-    report_checks -path_delay $side -group_path_count 5 -sort_by_slack \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/paths.txt
-    puts "Worst five paths of each group (full paths in $out/paths.txt)"
-    report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format end -digits 1
-
-    set line [format "flat timing  %-5s  %-2s  %-5s  WNS %9.1f ps  TNS %12.1f ps  %6d failing endpoints  %5d stopped registers  %s" \
-                  $mode $corner $kind $wns $tns $failing [dict size $stopped] $verdict]
+    set line [join $summaries \n]
+    set verdict [expr {"FAIL" in $verdicts ? "FAIL" : "PASS"}]
 }
 
 # ----------------------------------------------------------------------------
@@ -352,10 +357,8 @@ if {$check eq "skew"} {
 # ----------------------------------------------------------------------------
 # Every port of the budget table is measured at every copy, from the mean
 # clock arrival at that copy's registers: the latest arrival at SS and the
-# earliest at FF.
+# earliest at SS and FF.
 if {$check eq "budgets"} {
-    set side [dict get {SS max FF min} $corner]
-
     # Budget table
     set stream [open $budgets]
     set lines [split [read $stream] \n]
@@ -487,108 +490,114 @@ if {$check eq "budgets"} {
     }
     set table [open $out/budgets.csv w]
     puts $table "copy,port,direction,edge,side,measured_ps,budget_ps,margin_ps,status,pin,top_side_ps"
-    set judged {}
-    set untimed {}
-    set over 0
-    foreach copy $copies {
-        set mean [dict get $means $copy]
-        dict for {port row} $rows {
-            lassign $row direction edge max min
-            set pin [sta::find_pin $copy/$port]
-            if {$pin eq "NULL" || ![$pin is_hierarchical]} {
-                error "flat_timing: $port of $budgets is not a pin of $copy"
-            }
-            if {[sta::pin_direction $pin] ne $direction} {
-                error "flat_timing: $copy/$port is an [sta::pin_direction $pin], not an $direction as in $budgets"
-            }
+    set summaries {}
+    set verdicts {}
+    foreach side [dict get {SS {max min} FF {min}} $corner] {
+        set judged {}
+        set untimed {}
+        set over 0
+        foreach copy $copies {
+            set mean [dict get $means $copy]
+            dict for {port row} $rows {
+                lassign $row direction edge max min
+                set pin [sta::find_pin $copy/$port]
+                if {$pin eq "NULL" || ![$pin is_hierarchical]} {
+                    error "flat_timing: $port of $budgets is not a pin of $copy"
+                }
+                if {[sta::pin_direction $pin] ne $direction} {
+                    error "flat_timing: $copy/$port is an [sta::pin_direction $pin], not an $direction as in $budgets"
+                }
 
-            set leaves {inside,driver {} inside,load {} outside,driver {} outside,load {}}
-            set constant 0
-            foreach leaf [leaf_pins $pin] {
-                set place [expr {[string first $copy/ [get_full_name $leaf]] == 0 ? "inside" : "outside"}]
-                dict lappend leaves $place,[expr {[$leaf is_driver] ? "driver" : "load"}] $leaf
-                if {[sta::pin_sim_logic_value $leaf] in {0 1}} { set constant 1 }
-            }
-            if {$direction eq "input"} {
-                set drivers [dict get $leaves outside,driver]
-                set loads [dict get $leaves inside,load]
-                lassign [list $loads $drivers] own top
-                set budget [expr {$side eq "max" ? $max : $min}]
-            } else {
-                set drivers [dict get $leaves inside,driver]
-                set loads [dict get $leaves outside,load]
-                lassign [list $drivers $loads] own top
-                set budget [expr {$side eq "max" ? $clock_period - $uncertainty(setup) - $max : $uncertainty(hold) - $min}]
-            }
+                set leaves {inside,driver {} inside,load {} outside,driver {} outside,load {}}
+                set constant 0
+                foreach leaf [leaf_pins $pin] {
+                    set place [expr {[string first $copy/ [get_full_name $leaf]] == 0 ? "inside" : "outside"}]
+                    dict lappend leaves $place,[expr {[$leaf is_driver] ? "driver" : "load"}] $leaf
+                    if {[sta::pin_sim_logic_value $leaf] in {0 1}} { set constant 1 }
+                }
+                if {$direction eq "input"} {
+                    set drivers [dict get $leaves outside,driver]
+                    set loads [dict get $leaves inside,load]
+                    lassign [list $loads $drivers] own top
+                    set budget [expr {$side eq "max" ? $max : $min}]
+                } else {
+                    set drivers [dict get $leaves inside,driver]
+                    set loads [dict get $leaves outside,load]
+                    lassign [list $drivers $loads] own top
+                    set budget [expr {$side eq "max" ? $clock_period - $uncertainty(setup) - $max : $uncertainty(hold) - $min}]
+                }
 
-            set status ""
-            if {![llength $loads]} {
-                set status "no load"
-            } elseif {$constant} {
-                set status constant
-            } elseif {[llength $drivers] != 1} {
-                error "flat_timing: $copy/$port has [llength $drivers] drivers [expr {$direction eq "input" ? "outside" : "inside"}] the copy"
-            }
-            set found {}
-            if {$status eq ""} {
-                set found [extreme_arrival $own $side]
-                if {![llength $found]} { set status "no arrival" }
-            }
-            if {$status ne ""} {
-                lappend untimed [list $copy/$port $status]
-                puts $table [join [list $copy $port $direction $edge $side "" [format %.1f $budget] "" $status "" ""] ,]
-                continue
-            }
+                set status ""
+                if {![llength $loads]} {
+                    set status "no load"
+                } elseif {$constant} {
+                    set status constant
+                } elseif {[llength $drivers] != 1} {
+                    error "flat_timing: $copy/$port has [llength $drivers] drivers [expr {$direction eq "input" ? "outside" : "inside"}] the copy"
+                }
+                set found {}
+                if {$status eq ""} {
+                    set found [extreme_arrival $own $side]
+                    if {![llength $found]} { set status "no arrival" }
+                }
+                if {$status ne ""} {
+                    lappend untimed [list $copy/$port $status]
+                    puts $table [join [list $copy $port $direction $edge $side "" [format %.1f $budget] "" $status "" ""] ,]
+                    continue
+                }
 
-            lassign $found arrival at
-            set measured [expr {$arrival - $mean}]
-            set margin [expr {$side eq "max" ? $budget - $measured : $measured - $budget}]
-            set status [expr {$margin < 0 ? "over" : "met"}]
-            if {$margin < 0} { incr over }
-            set top_side ""
-            set top_arrival [lindex [extreme_arrival $top $side] 0]
-            if {$top_arrival ne ""} { set top_side [format %.1f [expr {$top_arrival - $mean}]] }
-            lappend judged [list $margin $copy/$port $direction $edge $measured $budget $at $top_side]
-            puts $table [join [list $copy $port $direction $edge $side [format %.1f $measured] [format %.1f $budget] \
-                                   [format %.1f $margin] $status $at $top_side] ,]
+                lassign $found arrival at
+                set measured [expr {$arrival - $mean}]
+                set margin [expr {$side eq "max" ? $budget - $measured : $measured - $budget}]
+                set status [expr {$margin < 0 ? "over" : "met"}]
+                if {$margin < 0} { incr over }
+                set top_side ""
+                set top_arrival [lindex [extreme_arrival $top $side] 0]
+                if {$top_arrival ne ""} { set top_side [format %.1f [expr {$top_arrival - $mean}]] }
+                lappend judged [list $margin $copy/$port $direction $edge $measured $budget $at $top_side]
+                puts $table [join [list $copy $port $direction $edge $side [format %.1f $measured] [format %.1f $budget] \
+                                       [format %.1f $margin] $status $at $top_side] ,]
+            }
         }
+        if {![llength $judged]} { error "flat_timing: no port of $budgets has a timed arrival" }
+
+        # Worst ports, edges and untimed buses
+        set judged [lsort -real -index 0 $judged]
+        puts "Ten smallest margins ($side side, full table in $out/budgets.csv)"
+        foreach entry [lrange $judged 0 9] {
+            lassign $entry margin name direction edge measured budget at top_side
+            puts [format "  %-32s %-6s %-5s measured %7.1f ps  budget %7.1f ps  margin %7.1f ps  at %s  (top's side %s ps)" \
+                      $name $direction $edge $measured $budget $margin $at $top_side]
+        }
+        set groups {}
+        foreach entry $judged {
+            set group [lrange $entry 2 3]
+            if {![dict exists $groups $group]} { dict set groups $group [list 0 [lindex $entry 0] 0] }
+            lassign [dict get $groups $group] count worst late
+            dict set groups $group [list [incr count] $worst [expr {$late + ([lindex $entry 0] < 0)}]]
+        }
+        dict for {group figures} $groups {
+            puts [format "  %-6s %-5s %6d ports  worst margin %7.1f ps  %5d over" {*}$group {*}$figures]
+        }
+        set buses {}
+        foreach entry $untimed {
+            lassign $entry name status
+            regsub {\[[0-9]+\]$} $name "" bus
+            dict incr buses [list $bus $status]
+        }
+        dict for {key count} $buses {
+            puts [format "  untimed  %-32s %-10s %5d bits" {*}$key $count]
+        }
+
+        lassign [lindex $judged 0] worst worst_port
+        lappend verdicts [expr {$over ? "FAIL" : "PASS"}]
+        lappend summaries [format "port budgets %-5s  %-2s  %-3s  %6d ports  %6d judged  worst margin %7.1f ps at %s  %5d over  %5d untimed  %s" \
+                           $mode $corner $side [expr {[llength $judged] + [llength $untimed]}] [llength $judged] \
+                           $worst $worst_port $over [llength $untimed] [lindex $verdicts end]]
     }
     close $table
-    if {![llength $judged]} { error "flat_timing: no port of $budgets has a timed arrival" }
-
-    # Worst ports, edges and untimed buses
-    set judged [lsort -real -index 0 $judged]
-    puts "Ten smallest margins ($side side, full table in $out/budgets.csv)"
-    foreach entry [lrange $judged 0 9] {
-        lassign $entry margin name direction edge measured budget at top_side
-        puts [format "  %-32s %-6s %-5s measured %7.1f ps  budget %7.1f ps  margin %7.1f ps  at %s  (top's side %s ps)" \
-                  $name $direction $edge $measured $budget $margin $at $top_side]
-    }
-    set groups {}
-    foreach entry $judged {
-        set group [lrange $entry 2 3]
-        if {![dict exists $groups $group]} { dict set groups $group [list 0 [lindex $entry 0] 0] }
-        lassign [dict get $groups $group] count worst late
-        dict set groups $group [list [incr count] $worst [expr {$late + ([lindex $entry 0] < 0)}]]
-    }
-    dict for {group figures} $groups {
-        puts [format "  %-6s %-5s %6d ports  worst margin %7.1f ps  %5d over" {*}$group {*}$figures]
-    }
-    set buses {}
-    foreach entry $untimed {
-        lassign $entry name status
-        regsub {\[[0-9]+\]$} $name "" bus
-        dict incr buses [list $bus $status]
-    }
-    dict for {key count} $buses {
-        puts [format "  untimed  %-32s %-10s %5d bits" {*}$key $count]
-    }
-
-    lassign [lindex $judged 0] worst worst_port
-    set verdict [expr {$over ? "FAIL" : "PASS"}]
-    set line [format "port budgets %-5s  %-2s  %-3s  %6d ports  %6d judged  worst margin %7.1f ps at %s  %5d over  %5d untimed  %s" \
-                  $mode $corner $side [expr {[llength $judged] + [llength $untimed]}] [llength $judged] \
-                  $worst $worst_port $over [llength $untimed] $verdict]
+    set line [join $summaries \n]
+    set verdict [expr {"FAIL" in $verdicts ? "FAIL" : "PASS"}]
 }
 
 set stream [open $out/summary.txt w]

@@ -42,7 +42,7 @@ for run in "timing func SS" "timing func FF" "timing shift SS" "timing shift FF"
         echo "flat_timing_bad: the reference does not pass $run"
         failed=1
     else
-        echo "flat_timing_bad: reference passes: $(tail -n 1 <<< "$output")"
+        sed "s/^/flat_timing_bad: reference passes: /" $out/reference_${check}_${mode}_$corner/summary.txt || failed=1
     fi
 done
 
@@ -52,6 +52,8 @@ while read -r name check mode corner top part top_spef part_spef expected; do
 done <<'CASES'
 setup_miss  timing func SS setup_miss_top.v part.v setup_miss_top.spef part.spef func   SS  setup  WNS   -4208.1 ps
 hold_miss   timing func FF hold_miss_top.v  part.v hold_miss_top.spef  part.spef func   FF  hold   WNS    -331.6 ps
+hold_func   timing func SS hold_only_miss_top.v part.v hold_only_miss_top.spef part.spef func   SS  hold   WNS     -64.8 ps
+hold_shift  timing shift SS hold_only_miss_top.v part.v hold_only_miss_top.spef part.spef shift  SS  hold   WNS     -64.8 ps
 skew_miss   skew   func FF hold_miss_top.v  part.v hold_miss_top.spef  part.spef skew  357.7 ps (limit 100)
 no_module   timing func SS reference_top.v  no_module_part.v reference_top.spef part.spef tkr_top does not link
 unannotated timing func SS reference_top.v  part.v reference_top.spef unannotated_part.spef loaded nets without parasitics: 1
@@ -77,6 +79,7 @@ while read -r name corner budgets expected; do
     refused $name "$expected" $? "$output"
 done <<'CASES'
 over_budget  SS over_budgets.csv       worst margin   -86.3 ps at u_part_0/act_in_data[0]      1 over
+early_budget SS early_budgets.csv      min       2 ports       2 judged  worst margin   -46.3 ps at u_part_0/act_in_data[0]      1 over
 unknown_port SS unknown_budgets.csv    act_in_data[1] of tests/cases/flat_timing_bad/unknown_budgets.csv is not a pin of u_part_0
 unbudgeted   FF unbudgeted_budgets.csv act_out_data[0] of u_part_0 has no budget
 no_budgets   SS missing.csv            cannot read tests/cases/flat_timing_bad/missing.csv

@@ -5,14 +5,15 @@
 # ============================================================================
 """Hold a placed level to the floorplan and scan rules, and the flow's settings.
 
-    openroad -python -exit -no_init scripts/check_floorplan.py --level top --odb X.odb ...
-    python3 scripts/check_floorplan.py --level top --def X.def --lef A.lef B.lef ...
+    openroad -python -exit -no_init scripts/check_floorplan.py --level part --odb X.odb --config C.mk
+    python3 scripts/check_floorplan.py --level top --def X.def --lef A.lef B.lef --config C.mk --setup S.tcl
 
 Exit status 0 only if every selected rule passes. A breach, a file that can't be
 read or a rule that finds nothing to judge exits 1.
 """
 
 import argparse
+import fnmatch
 import pathlib
 import re
 import sys
@@ -25,14 +26,20 @@ LEVEL_RULES = {
 ORIENT_DEF = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-# Partition routing: the partition routes M1 to M6, the top M1 to M7
+# Signal routing: M2 to M6 in the partition, M2 to M7 at the top
+BOTTOM_LAYER = "M2"
 TOP_LAYER = {"top": "M7", "part": "M6"}
 
-# A partition may fill its core to 70%: a final 68% routed clean on this kit, 74% did not
-PART_MAX_UTILIZATION = 0.70
+# Partition edge pins
+PART_PIN_LAYERS = {"west": ("M4", "M6"), "east": ("M4", "M6"), "north": ("M3", "M5")}
 
-# Macros of a partition stand on its south edge
-SOUTH_EDGE_TOLERANCE = 3.0
+# SRAM pairs of a partition, west macro first
+PART_SRAM_PAIRS = {"ring": "fakeregfile_128x64", "weight": "fakeram_256x128"}
+PART_PAIR_ORIENTS = ("R0", "MY")
+
+# macros.tcl puts the SRAMs on a 2.16 um grid (two rows, M4 tracks), so the
+# lowest spot lies up to one step above the core's south edge.
+SOUTH_EDGE_TOLERANCE = 2.16
 
 
 class Breach(Exception):
@@ -57,6 +64,7 @@ class Design:
         self.pin_direction = {}  # (master, pin): INPUT or OUTPUT
         self.signal_layers = set()
         self.masters = {}
+        self.rows = []       # (name, x0, y0, x1, y1)
 
 
 def kind_of(master_class):
@@ -80,6 +88,9 @@ def read_odb(path):
     core = block.getCoreArea()
     design.die = (um(die.xMin()), um(die.yMin()), um(die.xMax()), um(die.yMax()))
     design.core = (um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax()))
+    for row in block.getRows():
+        box = row.getBBox()
+        design.rows.append((row.getName(), um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())))
     for inst in block.getInsts():
         master = inst.getMaster()
         box = inst.getBBox()
@@ -169,13 +180,13 @@ def read_def(path, lef_paths):
     design.units = int(units.group(1))
     um = lambda value: int(value) / design.units
     design.die = tuple(um(value) for value in die.groups())
-    rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+    rows = re.findall(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                       text, re.M)
     if rows:
-        boxes = []
-        for site, x, y, count_x, count_y, step_x, step_y in rows:
+        for name, site, x, y, count_x, count_y, step_x, step_y in rows:
             height = masters.get(site, {}).get("size", (0.0, 0.27))[1] or 0.27
-            boxes.append((um(x), um(y), um(x) + int(count_x) * um(step_x), um(y) + height))
+            design.rows.append((name, um(x), um(y), um(x) + int(count_x) * um(step_x), um(y) + height))
+        boxes = [row[1:] for row in design.rows]
         design.core = (min(b[0] for b in boxes), min(b[1] for b in boxes),
                        max(b[2] for b in boxes), max(b[3] for b in boxes))
     else:
@@ -304,6 +315,14 @@ class Checker:
         top = self.need("MAX_ROUTING_LAYER", self.settings)
         if top != TOP_LAYER[self.level]:
             self.fail("settings", f"MAX_ROUTING_LAYER is {top}, the {self.level} level routes up to {TOP_LAYER[self.level]}")
+        bottom = self.need("MIN_ROUTING_LAYER", self.settings)
+        if bottom != BOTTOM_LAYER:
+            self.fail("settings", f"MIN_ROUTING_LAYER is {bottom}, signals route from {BOTTOM_LAYER}")
+        span = LAYER_ORDER[LAYER_ORDER.index(BOTTOM_LAYER):LAYER_ORDER.index(TOP_LAYER[self.level]) + 1]
+        for key, value in sorted(self.settings.items()):
+            if key.endswith("_ROUTING_LAYER") and key not in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER") \
+                    and value not in span:
+                self.fail("settings", f"{key} is {value}, outside {span[0]} to {span[-1]}")
         if self.level == "top":
             halo = self.need("partition_halo", self.setup)
             for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
@@ -376,10 +395,10 @@ class Checker:
         if not blocks:
             self.fail("keepout", "no block or macro to keep cells from")
             return
-        if self.level == "top":
-            halo = self.need("partition_halo", self.setup)
-        else:
-            halo = float(self.need("MACRO_PLACE_HALO", self.settings).split()[0])
+        if self.level == "part":
+            self.part_keepout(blocks)
+            return
+        halo = self.need("partition_halo", self.setup)
         grown = [(inst["box"][0] - halo, inst["box"][1] - halo, inst["box"][2] + halo, inst["box"][3] + halo)
                  for inst in blocks]
         intruders = []
@@ -392,6 +411,49 @@ class Checker:
         if intruders:
             self.fail("keepout", f"{len(intruders)} cells inside the {halo} um halo of a block, first {intruders[:3]}")
 
+    # Global placement leaves movable cells over the SRAMs and their
+    # keep-outs, and legalization then puts every cell on a row. The keep-out
+    # is therefore held on the rows and on the cells that legalization won't move.
+    def part_keepout(self, blocks):
+        halo_x = float(self.need("MACRO_ROWS_HALO_X", self.settings))
+        halo_y = float(self.need("MACRO_ROWS_HALO_Y", self.settings))
+        grown = [(inst["box"][0] - halo_x, inst["box"][1] - halo_y, inst["box"][2] + halo_x, inst["box"][3] + halo_y)
+                 for inst in blocks]
+        inside = lambda box: any(box[0] < g[2] - 1e-6 and box[2] > g[0] + 1e-6 and
+                                 box[1] < g[3] - 1e-6 and box[3] > g[1] + 1e-6 for g in grown)
+        if not self.design.rows:
+            self.fail("keepout", "no rows")
+        rows = [row[0] for row in self.design.rows if inside(row[1:])]
+        fixed = [name for name, inst in self.design.insts.items()
+                 if inst["kind"] != "block" and inst["fixed"] and inside(inst["box"])]
+        movable = [name for name, inst in self.cells() if not inst["fixed"] and inside(inst["box"])]
+        print(f"keepout: {halo_x} x {halo_y} um around {len(blocks)} SRAMs, "
+              f"{len(movable)} movable cells inside, left to legalization")
+        if rows:
+            self.fail("keepout", f"{len(rows)} rows inside the {halo_x} x {halo_y} um keep-out of an SRAM, first {rows[:3]}")
+        if fixed:
+            self.fail("keepout", f"{len(fixed)} fixed cells inside the {halo_x} x {halo_y} um keep-out of an SRAM, "
+                                 f"first {fixed[:3]}")
+
+    # The outline was fixed at RTL freeze, and the cells on the rows left
+    # by the keep-outs must fit the placer's target density.
+    def part_utilization(self, cells):
+        width, height = self.need("PART_FROZEN_OUTLINE", self.settings).split()
+        x0, y0, x1, y1 = self.design.die
+        if abs(x1 - x0 - float(width)) > 1e-3 or abs(y1 - y0 - float(height)) > 1e-3:
+            self.fail("utilization", f"die {x1 - x0:.3f} x {y1 - y0:.3f} um is not the frozen outline "
+                                     f"{width} x {height} um")
+        density = float(self.need("PLACE_DENSITY", self.settings))
+        fixed = [inst["box"] for inst in self.design.insts.values() if inst["kind"] != "block" and inst["fixed"]]
+        rows = sum((row[3] - row[1]) * (row[4] - row[2]) for row in self.design.rows)
+        free = rows - sum((box[2] - box[0]) * (box[3] - box[1]) for box in fixed)
+        area = sum((inst["box"][2] - inst["box"][0]) * (inst["box"][3] - inst["box"][1])
+                   for _, inst in cells if not inst["fixed"])
+        utilization = area / free if free > 0 else float("inf")
+        print(f"utilization: {area:.1f} um2 of movable cells on {free:.1f} um2 of free rows = {100 * utilization:.1f}%")
+        if utilization > density:
+            self.fail("utilization", f"{100 * utilization:.1f}% of the free rows, PLACE_DENSITY is {100 * density:.0f}%")
+
     def rule_utilization(self):
         cells = self.cells()
         if not cells:
@@ -400,14 +462,13 @@ class Checker:
         unplaced = [name for name, inst in cells if not inst["placed"]]
         if unplaced:
             self.fail("utilization", f"{len(unplaced)} cells are not placed, first {unplaced[:3]}")
+        if self.level == "part":
+            self.part_utilization(cells)
+            return
         x0, y0, x1, y1 = self.design.core
         core = (x1 - x0) * (y1 - y0)
-        if self.level == "top":
-            halo = self.need("partition_halo", self.setup)
-            limit = self.need("max_utilization", self.setup)
-        else:
-            halo = float(self.need("MACRO_PLACE_HALO", self.settings).split()[0])
-            limit = PART_MAX_UTILIZATION
+        halo = self.need("partition_halo", self.setup)
+        limit = self.need("max_utilization", self.setup)
         blocked = sum((b["box"][2] - b["box"][0] + 2 * halo) * (b["box"][3] - b["box"][1] + 2 * halo)
                       for b in self.blocks())
         area = sum((inst["box"][2] - inst["box"][0]) * (inst["box"][3] - inst["box"][1]) for _, inst in cells)
@@ -417,25 +478,37 @@ class Checker:
         if utilization > limit:
             self.fail("utilization", f"{100 * utilization:.1f}% of the free core, the limit is {100 * limit:.0f}%")
 
+    # SRAM pairs: west macro R0 and east macro MY, on the south edge, with
+    # a channel of rows to the west and east pin edges
     def rule_macros(self):
-        macros = [(name, inst) for name, inst in self.design.insts.items()
-                  if inst["master"] in ("fakeram_256x128", "fakeregfile_128x64")]
-        weights = [inst["orient"] for _, inst in macros if inst["master"] == "fakeram_256x128"]
-        rings = [(name, inst["orient"]) for name, inst in macros if inst["master"] == "fakeregfile_128x64"]
-        if len(weights) != 2 or len(rings) != 2:
-            self.fail("macros", f"expected 2 weight and 2 ring SRAMs, found {len(weights)} and {len(rings)}")
+        pairs = {}
+        for label, master in PART_SRAM_PAIRS.items():
+            pair = sorted(((inst["box"][0], name, inst) for name, inst in self.design.insts.items()
+                           if inst["master"] == master), key=lambda entry: entry[:2])
+            if len(pair) != 2:
+                self.fail("macros", f"expected 2 {master} in the {label} pair, found {len(pair)}")
+                continue
+            pairs[label] = pair
+            for (_, name, inst), side, orient in zip(pair, ("west", "east"), PART_PAIR_ORIENTS):
+                if inst["orient"] != orient:
+                    self.fail("macros", f"{name}, the {side} macro of the {label} pair, is placed {inst['orient']}, "
+                                        f"it must be {orient}")
+        macros = [(name, inst) for pair in pairs.values() for _, name, inst in pair]
+        if not macros:
             return
-        if sorted(weights) != ["MY", "R0"]:
-            self.fail("macros", f"the weight pair is placed {sorted(weights)}, it must be one R0 and one MY")
-        for name, orient in rings:
-            if orient not in ("R0", "MY"):
-                self.fail("macros", f"{name} is placed {orient}, a ring SRAM stays upright (R0 or MY)")
-        south = self.design.core[1]
+        x0, y0, x1, y1 = self.design.core
         for name, inst in macros:
-            if inst["box"][1] - south > SOUTH_EDGE_TOLERANCE:
-                self.fail("macros", f"{name} stands {inst['box'][1] - south:.2f} um above the south edge of the core")
+            if inst["box"][1] - y0 > SOUTH_EDGE_TOLERANCE:
+                self.fail("macros", f"{name} stands {inst['box'][1] - y0:.2f} um above the south edge of the core")
             if not inst["fixed"]:
                 self.fail("macros", f"{name} is not fixed")
+        channel = float(self.need("PART_MACRO_CHANNEL", self.settings))
+        west = min(inst["box"][0] for _, inst in macros) - x0
+        east = x1 - max(inst["box"][2] for _, inst in macros)
+        for side, width in (("west", west), ("east", east)):
+            if width < channel - 1e-6:
+                self.fail("macros", f"{width:.2f} um of rows between the SRAMs and the {side} edge, "
+                                    f"PART_MACRO_CHANNEL is {channel}")
 
     def expected_side(self, port):
         if self.level == "top":
@@ -448,9 +521,9 @@ class Checker:
             if port.startswith(("reg_", "scan_")) or port in ("clk", "rst_n", "test_mode"):
                 return "south"
             return None
-        if re.match(r"^(act|fp4|cand|bank)_in_", port):
+        if re.match(r"^[a-z0-9]+_in_", port):
             return "west"
-        if re.match(r"^(act|fp4|cand|bank)_out_", port):
+        if re.match(r"^[a-z0-9]+_out_", port):
             return "east"
         return "north"
 
@@ -479,10 +552,13 @@ class Checker:
     def rule_layers(self):
         top = TOP_LAYER[self.level]
         limit = LAYER_ORDER.index(top)
-        for port, data in self.design.ports.items():
+        for port, data in sorted(self.design.ports.items()):
             for layer, *_ in data["boxes"]:
                 if layer not in LAYER_ORDER or LAYER_ORDER.index(layer) > limit or layer == "M1":
                     self.fail("layers", f"port {port} is on {layer}, the level routes M2 to {top}")
+                elif self.level == "part" and layer not in PART_PIN_LAYERS[self.expected_side(port)]:
+                    self.fail("layers", f"port {port} is on {layer}, pins of the {self.expected_side(port)} edge "
+                                        f"are on {' or '.join(PART_PIN_LAYERS[self.expected_side(port)])}")
         above = sorted(layer for layer in self.design.signal_layers
                        if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit)
         if above:
@@ -511,36 +587,38 @@ class Checker:
         return found
 
     def trace(self, scan_in, scan_out):
-        """Length of the chain from port scan_in to port scan_out, or a reason."""
+        """Length and last flop of the chain from port scan_in to port scan_out, or a reason."""
         start = next((net for net, pins in self.design.nets.items() if (None, scan_in) in pins), None)
         if start is None:
-            return None, f"{scan_in} drives nothing"
+            return None, None, f"{scan_in} drives nothing"
         length = 0
+        last = None
         net = start
         seen = set()
         while True:
             loads = [load for load in self.follow(net, seen)
                      if load[1] == "SI" or load[1].startswith(("scan_in[", "scan_out["))]
             if not loads:
-                return None, f"the chain from {scan_in} stops after {length} flops, short of {scan_out}"
+                return None, None, f"the chain from {scan_in} stops after {length} flops, short of {scan_out}"
             if len(loads) > 1:
-                return None, f"the chain from {scan_in} forks after {length} flops"
+                return None, None, f"the chain from {scan_in} forks after {length} flops"
             inst, pin = loads[0]
             if inst is None:
                 if pin != scan_out:
-                    return None, f"the chain from {scan_in} ends at {pin}, not {scan_out}"
-                return length, None
+                    return None, None, f"the chain from {scan_in} ends at {pin}, not {scan_out}"
+                return length, last, None
             master = self.design.insts[inst]["master"]
             if master == "tkr_part":
                 output = pin.replace("scan_in", "scan_out")
             elif master.startswith("SDF"):
                 output = "QN" if (master, "QN") in self.design.pin_direction else "Q"
                 length += 1
+                last = inst
             else:
-                return None, f"the chain from {scan_in} reaches {inst} ({master}), which is no scan flop"
+                return None, None, f"the chain from {scan_in} reaches {inst} ({master}), which is no scan flop"
             net = self.design.inst_pins.get((inst, output))
             if net is None:
-                return None, f"the chain from {scan_in} stops at {inst}/{output}"
+                return None, None, f"the chain from {scan_in} stops at {inst}/{output}"
 
     def rule_scan(self):
         if self.level == "top":
@@ -548,9 +626,10 @@ class Checker:
             chains += [(f"scan_in[{2 * p + k}]", f"scan_out[{2 * p + k}]", False) for p in range(8) for k in range(2)]
         else:
             chains = [(f"scan_in[{k}]", f"scan_out[{k}]", True) for k in range(2)]
+        no_end = self.settings.get("SCAN_CHAIN_NO_END", "").split()
         flops_on_chains = 0
         for scan_in, scan_out, own in chains:
-            length, reason = self.trace(scan_in, scan_out)
+            length, last, reason = self.trace(scan_in, scan_out)
             if reason:
                 self.fail("scan", reason)
             elif own and length == 0:
@@ -558,6 +637,9 @@ class Checker:
             elif own:
                 flops_on_chains += length
                 print(f"scan: {scan_in} to {scan_out}, {length} flops")
+                if any(fnmatch.fnmatchcase(last, pattern) for pattern in no_end):
+                    self.fail("scan", f"the chain from {scan_in} ends on {last}, which SCAN_CHAIN_NO_END keeps "
+                                      f"off the end of a chain")
         excluded = self.settings.get("SCAN_EXCLUDE", "").split()
         plain = [name for name, inst in self.design.insts.items()
                  if re.match(r"^(DFF|DHL|DLL)", inst["master"])

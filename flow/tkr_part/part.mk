@@ -27,7 +27,7 @@ PART_FLOW    = flow/tkr_part
 
 .PHONY: part-package part-pictures part-synth part-floorplan part-gpl part-place part-cts \
         part-grt part-route part-final part-eco part-slew part-views part-views-early \
-        part-views-floorplan part-report part-sweep part-early ci-part
+        part-views-floorplan part-report part-sweep part-early part-check part-check-bad ci-part
 
 # ----------------------------------------------------------------------------
 # Run-time package
@@ -267,11 +267,25 @@ part-sweep:
 	@grep -H "^cells" $(PART_WORK)/reports/asap7/tkr_part/survivors_*/synth_cells.txt
 
 # ----------------------------------------------------------------------------
+# Floorplan rules
+# ----------------------------------------------------------------------------
+PART_CHECK = openroad -python -exit -no_init scripts/check_floorplan.py --level part \
+             --config $(PART_FLOW)/config.mk --odb $(PART_RESULTS)/3_3_place_gp.odb
+
+part-check:
+	$(PART_CHECK)
+
+# Each bad floorplan must fail the check
+part-check-bad:
+	bash tests/cases/floorplan_part_bad/run.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci-part: part-gpl
+ci-part: part-gpl part-check-bad
 	$(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/ci_checks.tcl \
 	    CHECK_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=ci_checks
+	$(PART_CHECK)
 
 # Sign-off's early checks of the constraints and taps on the placed block
 part-early: part-gpl

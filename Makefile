@@ -59,12 +59,18 @@ OWN_CHECKS  = check-flat-timing check-skew check-slvt check-ir check-clock-pins 
               check-four-state check-scan-shift check-sim-bad
 
 .PHONY: signoff signoff-part signoff-top own-checks handoff
-# The top reads the partition views that exist when make starts, so the
-# partition is finished in a make of its own first. The port budget check
-# reads the table that the hand-off writes, so it runs last.
+# The top is placed, clocked and routed on the partition's views from its
+# clock tree, whose register insertion lies within 2 ps of the finished
+# partition's, and takes the finished views from its ECO on. Stages up to
+# global route run on 8 threads and the rest on 12, as in r23. The port
+# budget check reads the table that the hand-off writes, so it runs last.
+SIGNOFF_TOP_VIEWS = PART_VIEWS=$(PART_EARLY_VIEWS) TOP_ECO_VIEWS=$(PART_VIEWS)
+
 signoff:
+	$(MAKE) --no-print-directory part-views-early
 	$(MAKE) --no-print-directory part-views
-	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-grt $(SIGNOFF_TOP_VIEWS) TOP_CORES=8
+	$(MAKE) --no-print-directory top-eco $(SIGNOFF_TOP_VIEWS) TOP_CORES=12
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \

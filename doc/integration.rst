@@ -333,7 +333,10 @@ with exactly the shapes of the partition's own GDS and the outline of its
 LEF, and that every master of the flat netlist is a module of that file or
 an ASAP7 or SRAM cell. The LEF and Liberty are those of the partition views
 that the top's GDS and its sign-off run took (r12), and the r16 top was
-routed on the same LEF. Slow and fast parasitics are one extraction, because
+routed on the same LEF. Each Liberty view is written with input slews in
+place of the constraints' driving cells (10 ps for hold and 100 ps for setup
+on data inputs, 40 ps on ``clk``), and each data input carries a
+``max_transition`` of 100 ps, the slew at which its setup arcs hold. Slow and fast parasitics are one extraction, because
 ASAP7 has one set of extraction rules. The SDC of each mode is written by OpenSTA
 after the constraints are read with the level's slow parasitics and the
 tree propagated, so the port delays name a register clock pin as their

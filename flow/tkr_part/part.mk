@@ -188,16 +188,17 @@ part-slew: part-eco
 # Views
 # ----------------------------------------------------------------------------
 # Each Liberty view is written in a session with only its own corner loaded.
-PART_VIEWS = $(PART_WORK)/views
+PART_VIEWS       = $(PART_WORK)/views
+PART_EARLY_VIEWS = $(PART_WORK)/views_early
 
 # Slews of the view's inputs in ps: the data inputs' fastest for hold and
 # their limit for setup, and the clock's from the top's tree
 PART_VIEW_SETTINGS = VIEW_INPUT_SLEW_MIN=10 VIEW_INPUT_SLEW_MAX=100 VIEW_CLOCK_SLEW=40
 
-# $(call part_view,SOURCE,CORNER,ABSTRACT,SPEF,RESULTS) writes one corner's
-# view of SOURCE.odb in RESULTS.
+# $(call part_view,SOURCE,CORNER,ABSTRACT,SPEF,RESULTS[,DIR]) writes one
+# corner's view of SOURCE.odb from RESULTS in DIR.
 part_view = $(PART_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/$(PART_FLOW)/views.tcl $(PART_VIEW_SETTINGS) \
-            CORNERS=$(2) VIEW_SOURCE=$(1) VIEW_DIR=$(PART_VIEWS) \
+            CORNERS=$(2) VIEW_SOURCE=$(1) VIEW_DIR=$(or $(6),$(PART_VIEWS)) \
             VIEW_ABSTRACT=$(3) VIEW_SPEF=$(4) VIEW_RESULTS=$(or $(5),$(PART_RESULTS)) \
             RUN_LOG_NAME_STEM=views_$(1)_$(2)
 
@@ -214,13 +215,13 @@ PART_EARLY_ORFS = $(call orfs,$(PART_CONFIG),$(PART_WORK),$(PART_VARIANT)_early)
 PART_EARLY_DEF  = $(PART_WORK)/results/asap7/tkr_part/$(PART_VARIANT)_early/6_final.def
 
 part-views-early: part-cts
-	@mkdir -p $(PART_VIEWS)
-	$(call part_view,4_cts,slow,1,) VIEW_DEF=$(PART_EARLY_DEF)
-	$(call part_view,4_cts,typ,0,)
-	$(call part_view,4_cts,fast,0,)
+	@mkdir -p $(PART_EARLY_VIEWS)
+	$(call part_view,4_cts,slow,1,,,$(PART_EARLY_VIEWS)) VIEW_DEF=$(PART_EARLY_DEF)
+	$(call part_view,4_cts,typ,0,,,$(PART_EARLY_VIEWS))
+	$(call part_view,4_cts,fast,0,,,$(PART_EARLY_VIEWS))
 	@mkdir -p $(PART_WORK)/logs/asap7/tkr_part/$(PART_VARIANT)_early
 	$(PART_EARLY_ORFS) do-klayout_tech do-klayout do-gds-merged
-	cp $(dir $(PART_EARLY_DEF))6_1_merged.gds $(PART_VIEWS)/tkr_part.gds
+	cp $(dir $(PART_EARLY_DEF))6_1_merged.gds $(PART_EARLY_VIEWS)/tkr_part.gds
 
 # The final views come from the database after both ECOs, or with
 # PART_ECO = 0 from the routed one before them. ASAP7 has one set of

@@ -80,9 +80,18 @@ a failing path, and delay buffers beside each endpoint under the hold
 target at FF. Only the nets on the new buffers' pins and those of the cells
 beside them are routed again, while every other wire is held. At the top
 this step stopped on r22 with nets left unrouted, and sign-off reads the
-top after its threshold-voltage ECO. The
-partition views give the registers' mean clock insertion at each corner
-(`tkr_part_CORNER.clock`), and the top balances its registers to it.
+top after its threshold-voltage ECO. Nets that detailed routing leaves with
+markers are routed again the same way, with the nets within 2 um of each
+marker (`flow/common/route_fix.tcl`).
+
+The partition views give the registers' mean clock insertion at each corner
+(`tkr_part_CORNER.clock`), and the top balances its registers to it. Each
+Liberty view is written with slews on its inputs instead of the
+constraints' driving cells, 10 ps for hold and 100 ps for setup on data
+inputs and 40 ps on the clock, and every data input carries a
+`max_transition` of 100 ps, so that the top drives it no slower than its
+arcs assume. The top is placed, clocked and routed on the views of the
+partition's clock tree and takes the finished views from its ECO on.
 
 ## Layout of the repository
 

@@ -481,28 +481,29 @@ file mkdir $::env(ECO_RESULTS)
 set drc_report $::env(REPORTS_DIR)/route_eco_route_drc.rpt
 set markers [held_route $changed $drc_report $::env(ROUTE_ECO_END_ITERATION) $::env(ECO_RESULTS)/6_eco_unrouted.odb]
 
-# Markers left by the first route: their nets and the nets of the cells
-# beside them are routed once more, with the rest held again.
+# Markers left by the first route: the nets of the first route near them
+# are routed once more on their own guides, with the rest held again. A
+# second incremental global route after the detailed route gave r22's top
+# no guides, and more than 1,000 nets were left without wires.
 if {$markers} {
     lassign [marker_nets $drc_report] names boxes
-    set again [nets_near $boxes $radius {}]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "route_eco.tcl: net $name of $drc_report is not in the database"
-        }
-        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    set again {}
+    dict for {name net} [nets_near $boxes $radius {}] {
+        if {[dict exists $changed $name]} {
             dict set again $name $net
         }
     }
+    foreach name $names {
+        if {[dict exists $changed $name]} {
+            dict set again $name [dict get $changed $name]
+        }
+    }
     puts "route_eco.tcl: [dict size $again] nets routed again for $markers markers"
-    global_route -start_incremental
     dict for {name net} $again {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
     set drc_report $::env(REPORTS_DIR)/route_eco_route_again_drc.rpt
     set markers [held_route $again $drc_report $::env(ROUTE_ECO_END_ITERATION) $::env(ECO_RESULTS)/6_eco_unrouted.odb]
 }

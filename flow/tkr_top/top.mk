@@ -182,14 +182,15 @@ top-eco: top-final
 # get new buffers on the routed database (flow/common/route_eco.tcl): delay
 # buffers beside each endpoint under the hold target at FF, and a repeater
 # halfway along each slow wire. Only the nets on the new buffers' pins are
-# routed again, in a flow variant of its own.
+# routed again, in a flow variant of its own. The hold target of 6 ps covers
+# the flat check's 4 to 6 ps at the partition pins.
 TOP_BUFFER_VARIANT  = $(TOP_VARIANT)_buffers
 TOP_BUFFER_RESULTS  = $(TOP_WORK)/results/asap7/tkr_top/$(TOP_BUFFER_VARIANT)
 TOP_BUFFER_ORFS     = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) \
                       $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_BUFFER_VARIANT)) \
                       NUM_CORES=$(TOP_CORES) PART_VIEWS_USED=$(TOP_ECO_VIEWS)
 TOP_BUFFER_SETTINGS = ROUTE_ECO_BUFFER=BUFx4_ASAP7_75t_L ROUTE_ECO_MAX_MOVE=10 ROUTE_ECO_END_ITERATION=10 \
-                      ROUTE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ROUTE_ECO_HOLD_TARGET=0 ROUTE_ECO_SETUP_GUARD=15 \
+                      ROUTE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ROUTE_ECO_HOLD_TARGET=6 ROUTE_ECO_SETUP_GUARD=15 \
                       ROUTE_ECO_HOLD_BUFFERS=4 ROUTE_ECO_NEIGHBOUR_RADIUS=2 ROUTE_ECO_SETUP_WIRE=60
 
 top-buffer-eco: top-eco

@@ -129,6 +129,38 @@ puts "views.tcl: $view_file from $source.odb, $limited input groups limited to $
 
 if {$::env(VIEW_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $views/tkr_part.lef
+
+    # The bloated obstructions end where the lowest shapes of the database
+    # end, 0.517 um above the south edge at the clock tree and 0.091 um once
+    # filled, and the top routed through that strip on the early view (r23:
+    # six shorts into the partitions). Every obstruction covers the whole
+    # outline, so that early and final abstracts are the same.
+    set die [[ord::get_db_block] getDieArea]
+    set outline [format "RECT 0 0 %g %g ;" [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+    set stream [open $views/tkr_part.lef]
+    set text [read $stream]
+    close $stream
+    set lines {}
+    set inside 0
+    set covered 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+            set line "$indent$outline"
+            incr covered
+        }
+        lappend lines $line
+    }
+    if {!$covered} {
+        error "views.tcl: no obstruction found in $views/tkr_part.lef"
+    }
+    set stream [open $views/tkr_part.lef w]
+    puts -nonewline $stream [join $lines "\n"]
+    close $stream
+    puts "views.tcl: $covered obstructions of $views/tkr_part.lef cover the outline"
     write_verilog -remove_cells [find_physical_only_masters] $views/tkr_part.v
     puts "views.tcl: $views/tkr_part.lef and tkr_part.v from $source.odb"
 }

@@ -91,10 +91,11 @@ export PLACE_DENSITY        = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT      = 100
 
-# Every repair before routing works to 80% of the slew limit and 90% of the
-# capacitance limit. With no margin, r13 ended with 271 pins over 320 ps,
-# since routed wires are longer than the estimates.
-export SLEW_MARGIN          = 20
+# Every repair before routing works to 70% of the slew limit and 90% of the
+# capacitance limit, since routed wires are longer than the estimates. With
+# no margin r13 ended with 271 pins over 320 ps, and with 20% the first top
+# of r23 with 47 pins over at SS.
+export SLEW_MARGIN          = 30
 export CAP_MARGIN           = 10
 
 # The top's own two chains, stitched by location once the cells are placed

@@ -481,35 +481,12 @@ file mkdir $::env(ECO_RESULTS)
 set drc_report $::env(REPORTS_DIR)/route_eco_route_drc.rpt
 set markers [held_route $changed $drc_report $::env(ROUTE_ECO_END_ITERATION) $::env(ECO_RESULTS)/6_eco_unrouted.odb]
 
-# Markers left by the first route: the nets of the first route near them
-# are routed once more on their own guides, with the rest held again. A
-# second incremental global route after the detailed route gave r22's top
-# no guides, and more than 1,000 nets were left without wires.
+# Markers left by the route are repaired in a session of its own by
+# route_fix.tcl, whose incremental global route gives guides to the held
+# neighbours as well. A second route in this session had none for them, and
+# r22's top was left with more than 1,000 nets without wires.
 if {$markers} {
-    lassign [marker_nets $drc_report] names boxes
-    set again {}
-    dict for {name net} [nets_near $boxes $radius {}] {
-        if {[dict exists $changed $name]} {
-            dict set again $name $net
-        }
-    }
-    foreach name $names {
-        if {[dict exists $changed $name]} {
-            dict set again $name [dict get $changed $name]
-        }
-    }
-    puts "route_eco.tcl: [dict size $again] nets routed again for $markers markers"
-    dict for {name net} $again {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set drc_report $::env(REPORTS_DIR)/route_eco_route_again_drc.rpt
-    set markers [held_route $again $drc_report $::env(ROUTE_ECO_END_ITERATION) $::env(ECO_RESULTS)/6_eco_unrouted.odb]
-}
-if {$markers} {
-    write_db $::env(ECO_RESULTS)/6_eco_markers.odb
-    error "route_eco.tcl: $markers routing markers left in $drc_report"
+    puts "route_eco.tcl: $markers routing markers left for route_fix.tcl in $drc_report"
 }
 
 filler_placement $::env(FILL_CELLS)

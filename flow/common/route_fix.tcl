@@ -19,8 +19,14 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] held_route.tcl]
+# The detailed route's database and report, or those of a buffer ECO
 set routed $::env(RESULTS_DIR)/5_route.odb
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[info exists ::env(ROUTE_FIX_SOURCE)]} {
+    set routed $::env(ROUTE_FIX_SOURCE)
+    set report $::env(ROUTE_FIX_REPORT)
+}
+set stem [file rootname $routed]
 read_db $routed
 set block [ord::get_db_block]
 
@@ -66,7 +72,7 @@ foreach marker $markers {
     lassign [dict get $marker box] x0 y0 x1 y1
     set box [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
                               [expr {$x1 + $margin}] [expr {$y1 + $margin}]] { ord::microns_to_dbu $value }]
-    set again $::env(REPORTS_DIR)/5_route_fix_check_$index.rpt
+    set again $::env(REPORTS_DIR)/[file tail $stem]_fix_check_$index.rpt
     drt::check_drc -box $box -output_file $again
     set count [llength [route_fix_markers $again]]
     puts [format "route_fix.tcl: %s on %s at (%s, %s) between %s: %d markers in a fresh check of its box" \
@@ -103,7 +109,7 @@ set radius [ord::microns_to_dbu $::env(ROUTE_FIX_NEIGHBOUR_RADIUS)]
 set nets [dict merge [nets_near $found_boxes $radius {}] $nets]
 puts "route_fix.tcl: [dict size $nets] nets routed again with their neighbours"
 
-file copy -force $routed $::env(RESULTS_DIR)/5_route_before_fix.odb
+file copy -force $routed ${stem}_before_fix.odb
 remove_fillers
 global_route -start_incremental
 dict for {name net} $nets {
@@ -121,8 +127,8 @@ global_route -end_incremental
 source [file join [file dirname [info script]] split_ends.tcl]
 remove_split_ends
 
-set left [held_route $nets $::env(REPORTS_DIR)/5_route_fix_drc.rpt $::env(ROUTE_FIX_END_ITERATION) \
-    $::env(RESULTS_DIR)/5_route_fix_unrouted.odb]
+set left [held_route $nets $::env(REPORTS_DIR)/[file tail $stem]_fix_drc.rpt $::env(ROUTE_FIX_END_ITERATION) \
+    ${stem}_fix_unrouted.odb]
 # check_route.py reads the count from this line
 puts "route_fix.tcl: Number of violations = $left"
 filler_placement $::env(FILL_CELLS)

@@ -172,7 +172,15 @@ part-slew: part-eco
 	        ECO_RESULTS=$(PART_SLEW_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_part.sdc \
 	        $(PART_SLEW_SETTINGS) RUN_LOG_NAME_STEM=6_slew_eco
 	@mkdir -p $(PART_WORK)/logs/asap7/tkr_part/$(PART_SLEW_VARIANT) $(PART_SLEW_REPORTS)
-	$(call PART_STAGE,slew_final,slew) \
+	$(call PART_STAGE,slew_fix,slew) \
+	    --input flow/common/route_fix.tcl flow/common/held_route.tcl flow/common/split_ends.tcl \
+	    --setting "$(ROUTE_FIX_SETTINGS)" \
+	    --output $(PART_WORK)/logs/asap7/tkr_part/$(PART_SLEW_VARIANT)/6_route_fix.log -- \
+	    $(PART_SLEW_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_fix.tcl $(ROUTE_FIX_SETTINGS) \
+	        ROUTE_FIX_SOURCE=$(PART_SLEW_RESULTS)/6_1_fill.odb ROUTE_FIX_REPORT=$(PART_SLEW_REPORTS)/route_eco_route_drc.rpt \
+	        RUN_LOG_NAME_STEM=6_route_fix
+	$(PYTHON) flow/common/check_route.py route $(PART_WORK)/logs/asap7/tkr_part/$(PART_SLEW_VARIANT)/6_route_fix.log
+	$(call PART_STAGE,slew_final,slew_fix) \
 	    --output $(PART_SLEW_RESULTS)/6_final.odb $(PART_SLEW_RESULTS)/6_final.spef \
 	             $(PART_SLEW_RESULTS)/6_final.v $(PART_SLEW_RESULTS)/6_final.gds -- \
 	    $(PART_SLEW_ORFS) do-6_report do-gds

@@ -203,7 +203,15 @@ top-buffer-eco: top-eco
 	        ECO_RESULTS=$(TOP_BUFFER_RESULTS) ECO_SDC=$(PROJECT_DIR)/constraints/tkr_top.sdc \
 	        $(TOP_BUFFER_SETTINGS) RUN_LOG_NAME_STEM=6_buffer_eco
 	@mkdir -p $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_BUFFER_VARIANT) $(TOP_WORK)/reports/asap7/tkr_top/$(TOP_BUFFER_VARIANT)
-	$(call TOP_STAGE,buffer_final,buffer_eco) \
+	$(call TOP_STAGE,buffer_fix,buffer_eco) \
+	    --input flow/common/route_fix.tcl flow/common/held_route.tcl flow/common/split_ends.tcl \
+	    --setting "$(ROUTE_FIX_SETTINGS)" \
+	    --output $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_BUFFER_VARIANT)/6_route_fix.log -- \
+	    $(TOP_BUFFER_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_fix.tcl $(ROUTE_FIX_SETTINGS) \
+	        ROUTE_FIX_SOURCE=$(TOP_BUFFER_RESULTS)/6_1_fill.odb ROUTE_FIX_REPORT=$(TOP_WORK)/reports/asap7/tkr_top/$(TOP_BUFFER_VARIANT)/route_eco_route_drc.rpt \
+	        RUN_LOG_NAME_STEM=6_route_fix
+	$(PYTHON) flow/common/check_route.py route $(TOP_WORK)/logs/asap7/tkr_top/$(TOP_BUFFER_VARIANT)/6_route_fix.log
+	$(call TOP_STAGE,buffer_final,buffer_fix) \
 	    --output $(TOP_BUFFER_RESULTS)/6_final.odb $(TOP_BUFFER_RESULTS)/6_final.gds -- \
 	    $(TOP_BUFFER_ORFS) do-6_report do-gds
 	cp -f $(TOP_BUFFER_RESULTS)/6_1_fill.sdc $(TOP_BUFFER_RESULTS)/6_final.sdc

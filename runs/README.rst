@@ -52,12 +52,18 @@ r20     ``tkr_part`` threshold ECO, views,      +7.7     0          +1.9    0   
 r20     ``tkr_top``  balanced to the partition, -48.7    -293.0     +11.1   0         n/a   6,191         r20_clock_balance
                      global route
 r21     ``tkr_part`` slew ECO, views, sign-off  +7.7     0          +1.9    0         0     3,614         r21_part_slew
-r21     ``tkr_top``  west station, routed,     -19.3    -56.3      -27.4   0         n/a   7,040         r21_west_station
+r21     ``tkr_top``  west station, routed,      -19.3    -56.3      -27.4   0         n/a   7,040         r21_west_station
                      extracted
 r22     ``tkr_top``  clock repeaters, global    +13.7    0          +14.4   0         n/a   7,130         r22_clock_repeaters
                      route
 r22     ``tkr_top``  routed, threshold ECO,     +9.3     0          +2.6    0         5     n/a           r22_clock_repeaters
                      sign-off
+r23     ``tkr_part`` rebuilt, views with input  +7.7     0          +1.9    0         0     3,614         r23_early_views
+                     slews, sign-off
+r23a    ``tkr_top``  early views, routed,       +6.4     0          -4.3    0         0     7,380         r23_early_views
+                     threshold ECO
+r23     ``tkr_top``  early views, routed,       +3.8     0          -5.1    0         0     7,460         r23_early_views
+                     threshold ECO, sign-off
 ======= ============ ========================== ======== ========== ======= ========= ===== ============= =================
 
 Area is the standard-cell area without macros. The figures of r03 rest on a
@@ -82,4 +88,6 @@ read -11.3 ps and hold met), and the top's flow figures at global route.
 Those of r21 are sign-off's on the partition after its slew ECO, and the
 top's flow figures on the routed, extracted database before its ECO. Those of r22 are the flow's at global route, and sign-off's on the
 routed top after its threshold ECO (5 routing markers left by the detailed
-route).
+route). Those of r23 are sign-off's on the partition and on the second
+top after its threshold ECO, and those of r23a the flow's final report on
+the first top after its threshold ECO.

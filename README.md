@@ -11,20 +11,20 @@ top `tkr_top`.
 
 <img src="doc/img/tkr_top_route.png" width="320" alt="tkr_top routed">
 
-`tkr_top` routed (run r22): eight copies of `tkr_part` in two rows, the
+`tkr_top` routed (run r23): eight copies of `tkr_part` in two rows, the
 channels between them, the west strip with the west station and the top's
 own column on the east side.
 
-**The design is not signed off.** The partition of the present RTL (r21)
-says PASS at sign-off. The top of r22, rebuilt with repeaters on long
-clock nets, new bump sites and 0.05 of M4 and M6 kept back at global route,
-meets setup (+9.3 ps) and hold (+2.6 ps) in both modes and the clock slew
-limit at sign-off after its threshold ECO. It still misses 19 slew pins,
-the top's 2% share of the static drop on VSS (2.0025%), and routing and LVS on one pair of
-nets whose markers the detailed route left (run record
-r22_clock_repeaters). `.ci/run` passed from a fresh clone of 09b2320 with
-an empty HOME (45 min on 3 CPUs). What is open is listed in
-`signoff/pending`; each run is described in `runs/`.
+**The design is not signed off.** The partition of the present RTL says
+PASS at sign-off (r23, the same layout as r21). The top of r23 was placed,
+clocked and routed on the partition's clock-tree views, whose inputs now
+carry slews in place of driving cells and a 100 ps slew limit, with an M6
+pair over every second partition pair. At sign-off after its threshold ECO
+it passes routing, LVS and the static drop (VDD 1.16%, VSS 0.95%) and meets
+setup (+3.8 ps), but misses hold at FF by 5.1 ps on 6 partition inputs and
+the slew limit on 19 pins (run record r23_early_views). `.ci/run` passed
+from a fresh clone of 8e488e7 with an empty HOME (38 min on 3 CPUs). What
+is open is listed in `signoff/pending`; each run is described in `runs/`.
 
 ## Targets and results
 
@@ -39,21 +39,21 @@ from.
 | Last gathered row | at most 52 cycles | 50 (all rows in one bank) | bench, r21, 15fa069 |
 | Coverage, lines and branches | 90% at each level | 100% and 100% at both levels | r15, c3114c7 |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels | r16 sign-off (top); `make ci-function` with the bitonic sorter (both levels), 441e6d8 |
-| Setup, top (SS) | WNS >= 0 | +9.3 ps after the threshold ECO | r22 sign-off without drc, bbd181d |
-| Hold, top (FF) | WNS >= 0 | +2.6 ps; shift +2.6 ps | r22 sign-off without drc, bbd181d |
-| Top LVS, DRC, routing | no violation | r22: 5 routing markers and 1 short between two nets (route_fix stopped); r21: pass | r22 sign-off without drc; r21 dc4d981 |
-| Top clock slew, slew | 60 ps at TT; 320 ps | 48.0 ps; 19 pins over, worst 371.2 ps | r22 sign-off without drc, bbd181d |
-| Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r21 sign-off, bab013d |
-| Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r21 sign-off, bab013d |
+| Setup, top (SS) | WNS >= 0 | +3.8 ps after the threshold ECO | r23 sign-off without drc, 6d32fe5 |
+| Hold, top (FF) | WNS >= 0 | -5.1 ps on 6 partition inputs, func and shift; +12.6 ps at SS | r23 sign-off without drc, 6d32fe5 |
+| Top LVS, DRC, routing | no violation | LVS and routing pass; DRC not run on r23 (r21: pass) | r23 sign-off without drc, 6d32fe5; r21 dc4d981 |
+| Top clock slew, port skew, slew | 60 ps at TT; 44.4 ps; 320 ps | pass; 48.9 ps (22 port registers over); 19 pins over at SS, worst 379.6 ps | r23 sign-off without drc, 6d32fe5 |
+| Setup, partition (SS) | WNS >= 0 | +7.7 ps after both ECOs | r23 sign-off (PASS), 8e488e7 |
+| Hold, partition (FF) | WNS >= 0 | +1.9 ps; shift +1.9 ps | r23 sign-off (PASS), 8e488e7 |
 | Partition slew, clock slew, port skew | 250 ps; 60 ps; 44.4 ps | none over, worst 249.9 ps at SS; 36.0 ps; 26.3 ps | r21 sign-off, bab013d |
-| Setup and hold, flat | met | func setup -88.9 ps at SS (10 endpoints, fill path into `u_part_3`), hold -8.6 ps at FF (63); shift setup +519.0 ps | r22 pair, extracted, `make check-flat-timing`, 93bc2b0 |
-| Partition port budgets, flat | every copy's ports within the partition's budgets | 1,119 of 15,851 ports over at SS (worst `u_part_0/act_in_data[0]`, 703.3 ps against 460), 957 at FF | r16 top with r12 partition, `make check-flat-budgets`, 45bfbef |
-| Clock skew across the hierarchy | at most 100 ps | 110.9 ps at SS, registers spread 90.8 ps; 76.4 ps at FF | r22 pair, extracted, `make check-skew`, 93bc2b0 |
+| Setup and hold, flat | met | func setup -8.2 ps at SS (2 endpoints into `u_part_4`); hold at SS +12.6 ps in func and shift; hold at FF -10.1 ps in func and shift (38 endpoints into `u_part_4`); shift setup +528.7 ps | r23 pair, extracted, `make check-flat-timing`, 6d32fe5 |
+| Partition port budgets, flat | every copy's ports within the partition's budgets | of 15,851 judged ports at SS, 27 over on the late side (worst `u_part_4/cfg_beats[6]`, -124.0 ps) and 275 on the early side (worst `u_part_4/act_in_data[11]`, -39.6 ps); at FF 758 over on the early side (worst `u_part_4/act_in_data[11]`, -40.4 ps) | r23 pair, `make check-flat-budgets`, 6d32fe5 |
+| Clock skew across the hierarchy | at most 100 ps | 119.5 ps at SS, registers spread 96.9 ps; 76.2 ps at FF | r23 pair, extracted, `make check-skew`, 6d32fe5 |
 | Static IR drop | 3% summed; top 2% | summed 2.41% (`make check-ir`); top 1.97% (VDD), 2.0025% (VSS); partition 0.41% | r22 top and r21 partition sign-off, fb6f4e5 |
-| SLVT share | at most 28% a level | 6.3% top, 12.3% partition | r22 top after its threshold ECO and r21 partition, `make check-slvt`, fb6f4e5 |
+| SLVT share | at most 28% a level | 6.0% top, 12.3% partition | r23 top after its threshold ECO and r23 partition, `make check-slvt`, 6d32fe5 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
-| Partition cells | about 22,000 | 17,718 synthesized, 26,906 routed | r21 |
-| Top cells | about 17,000 | 53,654 at global route | r22 |
+| Partition cells | about 22,000 | 17,718 synthesized, 26,906 routed | r23 (as r21) |
+| Top cells | about 17,000 | 56,363 at global route and routed | r23 |
 
 ## Closed and open
 
@@ -61,15 +61,17 @@ Closed in the design and shown by a run: the netlist integrity of the top
 (no clock pin without a driver, r16), the frozen outline, eight R0 copies
 on the 192 nm grid with every partition pin routed (design review R4), the
 bitonic partial sorter of the requirements (design review D1, r15), and the
-partition's sign-off (r21).
+partition's sign-off (r23, as r21).
 
-Closed at the top by r22's sign-off: setup and hold in func and shift at
-every corner, and the clock slew and port skew limits.
+Closed at the top by r23's sign-off: setup at every corner, the clock slew
+limit, routing and LVS.
 
-Open: the top's slew (19 pins) and VSS drop (2.0025% against 2%), one pair
-of nets with routing markers in r22, flat timing and skew across the
-hierarchy on the r22 pair, the port budgets measured flat (r16 figures),
-the north channel at 81% of its tracks against 60% (R7), and the release.
+Open: hold at FF on 6 partition inputs (-5.1 ps), the top's slew (19 pins),
+port skew (48.9 ps against 44.4 ps), flat timing, skew across the hierarchy
+and the port budgets on the r23 pair, the top's DRC on r23, the north
+channel at 81% of its tracks against 60% (R7, r22), and the release. The
+buffer ECO, which puts hold buffers and repeaters on the routed top, has
+not run on the r23 top.
 
 Both levels repair their last setup and slew misses by threshold-voltage
 swaps on the routed database (`flow/common/vt_eco.tcl`): ASAP7's R, L and
@@ -78,11 +80,11 @@ follow (`flow/common/route_eco.tcl`): a repeater halfway along each wire
 whose far loads miss the slew limit or, at the top, whose resistance slows
 a failing path, and delay buffers beside each endpoint under the hold
 target at FF. Only the nets on the new buffers' pins and those of the cells
-beside them are routed again, while every other wire is held. At the top
-this step stopped on r22 with nets left unrouted, and sign-off reads the
-top after its threshold-voltage ECO. Nets that detailed routing leaves with
-markers are routed again the same way, with the nets within 2 um of each
-marker (`flow/common/route_fix.tcl`).
+beside them are routed again, while every other wire is held. Nets that
+detailed routing or a buffer ECO leaves with markers are routed again the
+same way in a session of their own, with the nets within 2 um of each
+marker (`flow/common/route_fix.tcl`). The buffer ECO has not run on the r23
+top, and sign-off reads the top after its threshold-voltage ECO.
 
 The partition views give the registers' mean clock insertion at each corner
 (`tkr_part_CORNER.clock`), and the top balances its registers to it. Each
@@ -126,7 +128,7 @@ so a fresh checkout rebuilds only what changed.
 |---|---|
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants` at both levels; the partition flow through global placement with its checks; `signoff run --early` at both levels; the top through placement on a stand-in view with the floorplan check and its bad inputs; the four-state simulation; every own check on its bad inputs |
 | `make part-views` | `tkr_part` to GDS with its threshold-voltage and slew ECOs and its views in `build/part/views` (Liberty, LEF, netlist, SPEF, GDS and the register insertion of each corner); with `PART_ECO=0` the views of the routed database before the ECOs |
-| `make top-eco` | `tkr_top` to GDS on the partition views, with its threshold-voltage ECO on the routed database (12 threads, `TOP_CORES`); `make top-buffer-eco` adds the buffer ECO, which stopped on r22 with nets left unrouted and is not yet read by sign-off |
+| `make top-eco` | `tkr_top` to GDS on the partition views, with its threshold-voltage ECO on the routed database (`TOP_CORES` threads; `make signoff` gives 8 up to global route and 12 after); `make top-buffer-eco` adds the buffer ECO, which is not yet read by sign-off |
 | `make top-final-views` | the routed `tkr_top` before its ECO, with the GDS of the partition views in `TOP_ECO_VIEWS` merged in (`build/top/results/asap7/tkr_top/base_views`) |
 | `make signoff` | both levels from a clean checkout, then `signoff` at both levels, the project's own checks and the hand-off views |
 | `make handoff` | the hand-off views and their manifest in `build/handoff`, from the final results or those named in `HANDOFF_TOP_RESULTS` and `HANDOFF_PART_VIEWS`; `make handoff-bad` runs its checks on bad inputs |

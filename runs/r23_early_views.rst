@@ -119,9 +119,9 @@ threshold ECO swapped 50 cells.
 
 ``signoff run signoff/tkr_top.toml -j 8 --out build/signoff/tkr_top_r23``
 with the checks of the design, layout and timing groups but drc ran on
-the top after its threshold ECO. routing, lvs and ir passed, so their
-pending rows were removed, and macros passed with the abstract of
-section 4. The misses:
+the top after its threshold ECO. routing and lvs passed, so their pending
+rows were removed, and macros passed with the abstract of section 4. ir
+is given in section 6. The misses:
 
 ::
 
@@ -139,15 +139,22 @@ buffers in the channels.
 
 The top's M6 pairs over the partitions follow every second partition pair
 (10.8 um apart, as M7) in place of every fourth, which halves the M5 run
-between two M6 straps under the west strip. Sign-off's static drop on the
-second top:
+between two M6 straps under the west strip. The sign-off run of section 5
+had no partition run for the GDS of the views, which the slew stage had
+written again after the partition's sign-off, so its levels check failed and
+its power (14.5 mW) left the partitions out. After ``make signoff-part`` on
+those views (PASS), ``signoff run --only levels,power,ir``
+(``build/signoff/tkr_top_r23_ir``) counted each partition at 49.73 mW of
+its own run, 412.4 mW in all, and read the following drop.
 
 =========== =============== ===============
 Rail        r22             r23
 =========== =============== ===============
-VDD         1.97%           1.16%
-VSS         2.0025%         0.95%
+VDD         1.97%           1.52%
+VSS         2.0025%         1.46%
 =========== =============== ===============
+
+``make check-ir`` sums 1.93% (top 1.52%, partition 0.41%) against 3%.
 
 
 7. Buffer ECO
@@ -208,4 +215,4 @@ The fill path into ``u_part_3`` of r22 (-88.9 ps) no longer misses.
 
 The top's drc, bench, coverage, mutants and gatesim were left out of the
 top's sign-off run. The buffer ECO, the scan shift simulation on the r23
-netlists, ``make check-ir`` and the release run were not run.
+netlists and the release run were not run.

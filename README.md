@@ -20,7 +20,7 @@ PASS at sign-off (r23, the same layout as r21). The top of r23 was placed,
 clocked and routed on the partition's clock-tree views, whose inputs now
 carry slews in place of driving cells and a 100 ps slew limit, with an M6
 pair over every second partition pair. At sign-off after its threshold ECO
-it passes routing, LVS and the static drop (VDD 1.16%, VSS 0.95%) and meets
+it passes routing, LVS and the static drop (VDD 1.52%, VSS 1.46%) and meets
 setup (+3.8 ps), but misses hold at FF by 5.1 ps on 6 partition inputs and
 the slew limit on 19 pins (run record r23_early_views). `.ci/run` passed
 from a fresh clone of 8e488e7 with an empty HOME (38 min on 3 CPUs). What
@@ -49,7 +49,7 @@ from.
 | Setup and hold, flat | met | func setup -8.2 ps at SS (2 endpoints into `u_part_4`); hold at SS +12.6 ps in func and shift; hold at FF -10.1 ps in func and shift (38 endpoints into `u_part_4`); shift setup +528.7 ps | r23 pair, extracted, `make check-flat-timing`, 6d32fe5 |
 | Partition port budgets, flat | every copy's ports within the partition's budgets | of 15,851 judged ports at SS, 27 over on the late side (worst `u_part_4/cfg_beats[6]`, -124.0 ps) and 275 on the early side (worst `u_part_4/act_in_data[11]`, -39.6 ps); at FF 758 over on the early side (worst `u_part_4/act_in_data[11]`, -40.4 ps) | r23 pair, `make check-flat-budgets`, 6d32fe5 |
 | Clock skew across the hierarchy | at most 100 ps | 119.5 ps at SS, registers spread 96.9 ps; 76.2 ps at FF | r23 pair, extracted, `make check-skew`, 6d32fe5 |
-| Static IR drop | 3% summed; top 2% | summed 2.41% (`make check-ir`); top 1.97% (VDD), 2.0025% (VSS); partition 0.41% | r22 top and r21 partition sign-off, fb6f4e5 |
+| Static IR drop | 3% summed; top 2% | summed 1.93% (`make check-ir`); top 1.52% (VDD), 1.46% (VSS); partition 0.41% | r23 top (`signoff --only levels,power,ir`, 412.4 mW) and r23 partition sign-off, 2772e49 |
 | SLVT share | at most 28% a level | 6.0% top, 12.3% partition | r23 top after its threshold ECO and r23 partition, `make check-slvt`, 6d32fe5 |
 | Die outline | at most 132,285 um2 | 132,284 um2, 434.688 x 304.320 um | r16 sign-off (goals) |
 | Partition cells | about 22,000 | 17,718 synthesized, 26,906 routed | r23 (as r21) |
@@ -64,7 +64,7 @@ bitonic partial sorter of the requirements (design review D1, r15), and the
 partition's sign-off (r23, as r21).
 
 Closed at the top by r23's sign-off: setup at every corner, the clock slew
-limit, routing and LVS.
+limit, routing, LVS and the static drop.
 
 Open: hold at FF on 6 partition inputs (-5.1 ps), the top's slew (19 pins),
 port skew (48.9 ps against 44.4 ps), flat timing, skew across the hierarchy
